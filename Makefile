@@ -156,7 +156,7 @@ include checks/timing.mk
 SIGNOFF_CORES := 6
 
 test: lock-check docs-check function-check ci-tile early-check floorplan-check floorplan-check-fault \
-    scan-shift-tile scan-shift-tile-fault reset-x reset-x-fault vt-share vt-share-fault
+    scan-shift-tile scan-shift-tile-fault reset-x reset-x-fault vt-share-tile vt-share-tile-fault
 
 lock-check:
 	signoff lock
@@ -165,8 +165,8 @@ docs-check:
 	for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
 function-check:
-	signoff run signoff/mac_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff_ci/mac_tile
-	signoff run signoff/dcn_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff_ci/dcn_engine
+	signoff run signoff/mac_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_ci/mac_tile
+	signoff run signoff/dcn_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_ci/dcn_engine
 
 # constraints and taps of each level before routing: the tile on its placed DEF, the engine on
 # its synthesized netlist
@@ -195,7 +195,7 @@ floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
 # checks; every step runs, and the target fails at the end if any of them failed
 .PHONY: signoff
 SIGNOFF_STEPS := tile-gds tile-abstract engine-gds
-SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share \
+SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
     flat-timing clock-targets
 
 signoff:
@@ -206,28 +206,60 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# SLVT share of the placed tile, and the check seen failing on a tile turned to SLVT
-.PHONY: vt-share vt-share-fault
-vt-share: $(TILE_BUILD)/5_global_place.odb
+# SLVT share: the placed tile in CI, and the routed engine with every tile instance's cells
+.PHONY: vt-share vt-share-fault vt-share-tile vt-share-tile-fault vt-share-engine vt-share-engine-fault
+VT_SHARE_BUILD := $(CHECKS_BUILD)/vt_share
+VT_SHARE_ENGINE_DEF ?= $(ENGINE_RESULTS)/9_final.def
+VT_SHARE_TILE_DEF ?= $(TILE_BUILD)/9_final.def
+vt_share_engine = python3 checks/vt_share.py $(1) --macro $(TILE) $(2) $(ENGINE_TILES)
+
+# $(call vt_share_fails,COMMAND,EXPECTED)
+vt_share_fails = if $(1) > $(VT_SHARE_BUILD)/fault.log 2>&1; then cat $(VT_SHARE_BUILD)/fault.log; \
+    echo "the share check passed a faulty input"; exit 1; fi; tail -1 $(VT_SHARE_BUILD)/fault.log; \
+    grep -q '^VT SHARE FAIL: .*$(2)' $(VT_SHARE_BUILD)/fault.log || { echo "failed, but not with $(2)"; exit 1; }
+
+vt-share: vt-share-tile vt-share-engine
+vt-share-fault: vt-share-tile-fault vt-share-engine-fault
+
+vt-share-tile: $(TILE_BUILD)/5_global_place.odb
 	python3 checks/vt_share.py $(TILE_BUILD)/5_global_place.def
 
-vt-share-fault: $(TILE_BUILD)/5_global_place.odb
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_BUILD)/5_global_place.def > $(TILE_BUILD)/all_slvt.def
-	if python3 checks/vt_share.py $(TILE_BUILD)/all_slvt.def; then echo "the share check passed an SLVT tile"; exit 1; fi
+vt-share-tile-fault: $(TILE_BUILD)/5_global_place.odb
+	mkdir -p $(VT_SHARE_BUILD)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_BUILD)/5_global_place.def > $(VT_SHARE_BUILD)/slvt_tile.def
+	$(call changed,$(TILE_BUILD)/5_global_place.def,$(VT_SHARE_BUILD)/slvt_tile.def)
+	$(call vt_share_fails,python3 checks/vt_share.py $(VT_SHARE_BUILD)/slvt_tile.def,over)
+
+# neither target builds the engine or the routed tile, so a view that is not there fails
+vt-share-engine:
+	$(call vt_share_engine,$(VT_SHARE_ENGINE_DEF),$(VT_SHARE_TILE_DEF))
+
+# the check must fail on tiles turned to SLVT, on a missing tile view and on an engine DEF
+# without the end of its component list
+vt-share-engine-fault:
+	mkdir -p $(VT_SHARE_BUILD)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(VT_SHARE_TILE_DEF) > $(VT_SHARE_BUILD)/slvt_routed_tile.def
+	$(call changed,$(VT_SHARE_TILE_DEF),$(VT_SHARE_BUILD)/slvt_routed_tile.def)
+	$(call vt_share_fails,$(call vt_share_engine,$(VT_SHARE_ENGINE_DEF),$(VT_SHARE_BUILD)/slvt_routed_tile.def),over)
+	rm -f $(VT_SHARE_BUILD)/missing.def
+	$(call vt_share_fails,$(call vt_share_engine,$(VT_SHARE_ENGINE_DEF),$(VT_SHARE_BUILD)/missing.def),cannot read)
+	sed '/^END COMPONENTS/d' $(VT_SHARE_ENGINE_DEF) > $(VT_SHARE_BUILD)/cut_engine.def
+	$(call changed,$(VT_SHARE_ENGINE_DEF),$(VT_SHARE_BUILD)/cut_engine.def)
+	$(call vt_share_fails,$(call vt_share_engine,$(VT_SHARE_BUILD)/cut_engine.def,$(VT_SHARE_TILE_DEF)),COMPONENTS)
 
 # pictures for the documents, drawn from the build by OpenROAD and committed
 .PHONY: pictures
-ENGINE_PICTURE_STAGE ?= 4_clock
+ENGINE_PICTURE_STAGE ?= 5_clock
 DOC_PICTURES := doc/pictures/mac_tile.jpg doc/pictures/dcn_engine.jpg doc/pictures/dcn_engine_congestion.jpg
 
 pictures: $(DOC_PICTURES)
 
-doc/pictures/mac_tile.jpg: $(TILE_BUILD)/9_final.odb flow/common/picture.tcl
+$(TILE_BUILD)/mac_tile.jpg.stamp: $(TILE_BUILD)/9_final.odb flow/common/picture.tcl FORCE
+	@$(call stamp,$@,$(TILE_BUILD)/9_final.def flow/common/picture.tcl,IMAGE_WIDTH=300)
+
+doc/pictures/mac_tile.jpg: $(TILE_BUILD)/mac_tile.jpg.stamp
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TILE_BUILD)/9_final.def IMAGE_FILE=$@ IMAGE_WIDTH=300 \
 	    openroad -no_splash -gui -threads $(THREADS) flow/common/picture.tcl > $(TILE_BUILD)/doc_picture.log 2>&1
 
-doc/pictures/dcn_engine.jpg: $(ENGINE_RESULTS)/$(ENGINE_PICTURE_STAGE).odb flow/engine/picture.tcl
-	PICTURE_DEF=$(ENGINE_RESULTS)/$(ENGINE_PICTURE_STAGE).def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(ENGINE_PICTURE)
-
-doc/pictures/dcn_engine_congestion.jpg: $(ENGINE_RESULTS)/5_route.odb flow/engine/picture.tcl
-	PICTURE_CONGESTION= PICTURE_DEF=$(ENGINE_RESULTS)/5_route.def PICTURE_PNG=$@ PICTURE_WIDTH=800 $(ENGINE_PICTURE)
+$(eval $(call engine_picture,doc/pictures/dcn_engine.jpg,$(ENGINE_PICTURE_STAGE),PICTURE_WIDTH=800))
+$(eval $(call engine_picture,doc/pictures/dcn_engine_congestion.jpg,6_global_route,PICTURE_CONGESTION= PICTURE_WIDTH=800))

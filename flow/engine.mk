@@ -46,9 +46,22 @@ ENGINE_ENV = THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_F
   ENGINE_OVERFLOW_LIMIT=$(ENGINE_OVERFLOW_LIMIT) \
   ENGINE_SPINE_HEIGHT=$(ENGINE_SPINE_HEIGHT) ENGINE_CHANNEL_WIDTH=$(ENGINE_CHANNEL_WIDTH)
 
-ENGINE_COMMON := $(ENGINE_SCRIPTS)/libraries.tcl flow/common/libraries.tcl
-ENGINE_SETTINGS := $(ENGINE_COMMON) $(ENGINE_SCRIPTS)/settings.tcl
-ENGINE_SCENES := $(ENGINE_SETTINGS) $(ENGINE_SCRIPTS)/scenes.tcl $(TILE_FAST_LIB) $(ENGINE_SDC_FILES)
+# the shift constraints are read only by the stages that time both modes
+ENGINE_CONSTRAINTS := $(sort $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_SDC_FILES))
+ENGINE_FUNC_CONSTRAINTS := $(filter-out $(ENGINE_SHIFT_SDC),$(ENGINE_CONSTRAINTS))
+ENGINE_VIEWS := $(TILE_LEF) $(TILE_LIB)
+ENGINE_SCENES := $(ENGINE_VIEWS) $(TILE_FAST_LIB) $(ENGINE_CONSTRAINTS)
+ENGINE_MARGINS := ENGINE_SETUP_MARGIN ENGINE_HOLD_MARGIN
+ENGINE_LAYOUT_SETTINGS := LAYOUT_VERSION THREADS PLATFORM_DIR CELL_LEF_FILES LIBERTY_FILES DONT_USE
+
+# $(call engine_settings,NAMES) gives each setting with its value, for a stamp
+engine_settings = $(foreach name,$(1),$(name)=$(strip $($(name))))
+
+# $(call tcl_sources,SCRIPT) gives the script and every project script that it sources, in
+# either of the two forms that the flow uses, followed down through their own source lines
+tcl_sources = $(sort $(1) $(foreach script,$(shell sed -nE \
+  -e 's|^[[:space:]]*source \[file join \[file dirname \[info script\]\] ([^]]+)\].*|$(dir $(1))\1|p' \
+  -e 's|^[[:space:]]*source (flow/[^[:space:]]+).*|\1|p' $(1) 2> /dev/null),$(call tcl_sources,$(script))))
 
 .PHONY: engine engine-synth engine-floorplan engine-power engine-scan engine-place engine-clock \
   engine-global-route engine-route engine-eco engine-final engine-gds engine-pictures engine-clean
@@ -67,34 +80,44 @@ engine-final: $(ENGINE_RESULTS)/9_final.odb
 engine-gds: $(ENGINE_BUILD)/$(ENGINE).gds
 
 # synthesis, with the tile kept as a box timed by its slow-corner model
+$(ENGINE_BUILD)/1_synth.stamp: $(ENGINE_RTL) tools/synth.tcl $(ENGINE_FUNC_CONSTRAINTS) $(TILE_LIB) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(call engine_settings,SYNTHESIS_VERSION THREADS DONT_USE LIBERTY_FILES))
+
 $(ENGINE_NETLIST): private export DESIGN := $(ENGINE)
 $(ENGINE_NETLIST): private export SYNTH_DIR := $(ENGINE_BUILD)/synth
 $(ENGINE_NETLIST): private export RTL_FILES := $(ENGINE_RTL)
 $(ENGINE_NETLIST): private export SDC_FILE := $(ENGINE_SDC)
 $(ENGINE_NETLIST): private export BLACKBOXES := mac_tile
 $(ENGINE_NETLIST): private export MACRO_LIBERTY_FILES := $(TILE_LIB)
-$(ENGINE_NETLIST): $(ENGINE_RTL) $(ENGINE_SDC) $(TILE_LIB)
+$(ENGINE_NETLIST): $(ENGINE_BUILD)/1_synth.stamp
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(ENGINE_LOGS)
 	THREADS=$(THREADS) $(call synthesize,$(ENGINE_LOGS)/1_synth.log)
 	$(let LIBERTY_FILES,$(LIBERTY_FILES) $(TILE_LIB),$(call count_cells,$(ENGINE),$(SYNTH_DIR)/$(ENGINE).v,$(ENGINE_BUILD)/1_synth.cells.rpt))
 	cp $(SYNTH_DIR)/$(ENGINE).v $@
 
-# layout stages, each from the last one's database
+# layout stages, each from the last one's database, rerun when the content of a script or input
+# or the value of a setting changes
+# $(call engine_stage,STAGE,SCRIPT,INPUTS,SETTINGS)
 define engine_stage
-$(ENGINE_RESULTS)/$(1).odb: $(2) $(ENGINE_SCRIPTS)/$(3).tcl
+$(ENGINE_RESULTS)/$(1).stamp: $(3) $(call tcl_sources,$(ENGINE_SCRIPTS)/$(2).tcl) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) $(4)))
+
+$(ENGINE_RESULTS)/$(1).odb: $(ENGINE_RESULTS)/$(1).stamp
 	@mkdir -p $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)
-	$$(ENGINE_ENV) $$(call layout,$(ENGINE_SCRIPTS)/$(3).tcl,$(ENGINE_LOGS)/$(1).log)
+	$$(ENGINE_ENV) $$(call layout,$(ENGINE_SCRIPTS)/$(2).tcl,$(ENGINE_LOGS)/$(1).log)
 endef
 
-$(eval $(call engine_stage,1_floorplan,$(ENGINE_NETLIST) $(ENGINE_SDC) $(TILE_LEF) $(TILE_LIB) $(ENGINE_COMMON),floorplan))
-$(eval $(call engine_stage,2_power,$(ENGINE_RESULTS)/1_floorplan.odb $(ENGINE_COMMON),power))
-$(eval $(call engine_stage,3_scan,$(ENGINE_RESULTS)/2_power.odb $(ENGINE_COMMON),scan_swap))
-$(eval $(call engine_stage,4_place,$(ENGINE_RESULTS)/3_scan.odb $(ENGINE_SETTINGS) $(ENGINE_SCRIPTS)/scan_stitch.tcl,place))
-$(eval $(call engine_stage,5_clock,$(ENGINE_RESULTS)/4_place.odb $(ENGINE_SCENES),clock))
-$(eval $(call engine_stage,6_global_route,$(ENGINE_RESULTS)/5_clock.odb $(ENGINE_SCENES),route))
-$(eval $(call engine_stage,7_route,$(ENGINE_RESULTS)/6_global_route.odb $(ENGINE_SCENES),detail_route))
-$(eval $(call engine_stage,8_eco,$(ENGINE_RESULTS)/7_route.odb $(ENGINE_SCENES),eco))
-$(eval $(call engine_stage,9_final,$(ENGINE_RESULTS)/8_eco.odb $(ENGINE_SCENES),final))
+$(eval $(call engine_stage,1_floorplan,floorplan,$(ENGINE_NETLIST) $(ENGINE_FUNC_CONSTRAINTS) $(ENGINE_VIEWS), \
+  ENGINE_SPINE_HEIGHT ENGINE_CHANNEL_WIDTH))
+$(eval $(call engine_stage,2_power,power,$(ENGINE_RESULTS)/1_floorplan.odb $(ENGINE_VIEWS)))
+$(eval $(call engine_stage,3_scan,scan_swap,$(ENGINE_RESULTS)/2_power.odb $(ENGINE_VIEWS)))
+$(eval $(call engine_stage,4_place,place,$(ENGINE_RESULTS)/3_scan.odb $(ENGINE_FUNC_CONSTRAINTS) $(ENGINE_VIEWS)))
+$(eval $(call engine_stage,5_clock,clock,$(ENGINE_RESULTS)/4_place.odb $(ENGINE_SCENES),$(ENGINE_MARGINS)))
+$(eval $(call engine_stage,6_global_route,route,$(ENGINE_RESULTS)/5_clock.odb $(ENGINE_SCENES), \
+  $(ENGINE_MARGINS) ENGINE_OVERFLOW_LIMIT))
+$(eval $(call engine_stage,7_route,detail_route,$(ENGINE_RESULTS)/6_global_route.odb $(ENGINE_SCENES)))
+$(eval $(call engine_stage,8_eco,eco,$(ENGINE_RESULTS)/7_route.odb $(ENGINE_SCENES),$(ENGINE_MARGINS)))
+$(eval $(call engine_stage,9_final,final,$(ENGINE_RESULTS)/8_eco.odb $(ENGINE_SCENES)))
 
 $(ENGINE_STITCHED) $(ENGINE_CHAINS): $(ENGINE_RESULTS)/4_place.odb
 
@@ -106,7 +129,10 @@ ENGINE_GDS_ARGS = --def $(ENGINE_RESULTS)/9_final.def --top $(ENGINE) \
   $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(if $(wildcard $(TILE_GDS)),--gds $(TILE_GDS),--abstract mac_tile)
 
-$(ENGINE_BUILD)/$(ENGINE).gds: $(ENGINE_RESULTS)/9_final.odb $(ENGINE_SCRIPTS)/gds.py $(wildcard $(TILE_GDS))
+$(ENGINE_BUILD)/gds.stamp: $(ENGINE_RESULTS)/9_final.odb $(ENGINE_SCRIPTS)/gds.py $(TILE_LEF) $(wildcard $(TILE_GDS)) FORCE
+	@$(call stamp,$@,$(ENGINE_RESULTS)/9_final.def $(filter-out %.odb FORCE,$^),$(PYTHON_EXE) $(ENGINE_GDS_ARGS))
+
+$(ENGINE_BUILD)/$(ENGINE).gds: $(ENGINE_BUILD)/gds.stamp
 	$(PYTHON_EXE) $(ENGINE_SCRIPTS)/gds.py $(ENGINE_GDS_ARGS) --out $@ > $(ENGINE_LOGS)/gds.log 2>&1 || \
 	  { tail -20 $(ENGINE_LOGS)/gds.log; exit 1; }
 
@@ -118,23 +144,27 @@ engine-bumps: $(ENGINE_RESULTS)/2_power.odb $(ENGINE_SCRIPTS)/bumps.py
 # pictures, drawn by the open tools from each stage's DEF
 ENGINE_PICTURE = QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) \
   $(ENGINE_SCRIPTS)/picture.tcl > $(ENGINE_LOGS)/$(basename $(@F))_picture.log
+
+# $(call engine_picture,IMAGE,STAGE,SETTINGS)
+define engine_picture
+$(ENGINE_REPORTS)/$(notdir $(1)).stamp: $(ENGINE_RESULTS)/$(2).odb $(ENGINE_SCRIPTS)/picture.tcl $(TILE_LEF) FORCE
+	@$$(call stamp,$$@,$(ENGINE_RESULTS)/$(2).def $(ENGINE_SCRIPTS)/picture.tcl $(TILE_LEF),$(3))
+
+$(1): $(ENGINE_REPORTS)/$(notdir $(1)).stamp
+	$(3) PICTURE_DEF=$(ENGINE_RESULTS)/$(2).def PICTURE_PNG=$$@ $$(ENGINE_PICTURE)
+endef
+
 ENGINE_PICTURES := $(addprefix $(ENGINE_REPORTS)/,floorplan.png place.png congestion.png congestion_m4.png congestion_m6.png)
 
 engine-pictures: $(ENGINE_PICTURES)
 
-$(ENGINE_REPORTS)/floorplan.png: $(ENGINE_RESULTS)/1_floorplan.odb $(ENGINE_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(ENGINE_RESULTS)/1_floorplan.def PICTURE_PNG=$@ $(ENGINE_PICTURE)
-
-$(ENGINE_REPORTS)/place.png: $(ENGINE_RESULTS)/5_clock.odb $(ENGINE_SCRIPTS)/picture.tcl
-	PICTURE_DEF=$(ENGINE_RESULTS)/5_clock.def PICTURE_PNG=$@ $(ENGINE_PICTURE)
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/floorplan.png,1_floorplan))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/place.png,5_clock))
 
 # congestion over all layers, then the spine's two horizontal signal layers
-$(ENGINE_REPORTS)/congestion.png: $(ENGINE_RESULTS)/6_global_route.odb $(ENGINE_SCRIPTS)/picture.tcl
-	PICTURE_CONGESTION= PICTURE_DEF=$(ENGINE_RESULTS)/6_global_route.def PICTURE_PNG=$@ $(ENGINE_PICTURE)
-
-$(ENGINE_REPORTS)/congestion_%.png: $(ENGINE_RESULTS)/6_global_route.odb $(ENGINE_SCRIPTS)/picture.tcl
-	PICTURE_CONGESTION=$(subst m,M,$*) PICTURE_SPINE=1 PICTURE_DEF=$(ENGINE_RESULTS)/6_global_route.def PICTURE_PNG=$@ \
-	  $(ENGINE_PICTURE)
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion.png,6_global_route,PICTURE_CONGESTION=))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m4.png,6_global_route,PICTURE_CONGESTION=M4 PICTURE_SPINE=1))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m6.png,6_global_route,PICTURE_CONGESTION=M6 PICTURE_SPINE=1))
 
 engine-clean:
 	rm -rf $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)
