@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-# Supply feed points for sign-off's static drop: 16 um bumps on every other M9
-# strap of each supply, in rows 50 um apart centred on the die, with four
-# points along the strap under each bump.
+# Supply feed points for sign-off's static drop: a 40 um array of 16 um bumps
+# centred on the die, VDD and VSS alternating along rows and columns, with four
+# points along each M9 strap of the bump's supply that lies under it.
 import argparse
 import re
 import sys
 
-BUMP_PITCH_Y = 50.0
+BUMP_PITCH = 40.0
 BUMP_SIZE = 16.0
 POINTS_PER_BUMP = 4
 BEGIN = "# supply feed points, written by flow/engine/bumps.py from the layout; do not edit by hand"
@@ -33,21 +33,25 @@ def read_def(path):
 
 
 def feed_points(die, straps):
-    height = die[3] - die[1]
-    rows = int((height - BUMP_SIZE) // BUMP_PITCH_Y) + 1
-    first = die[1] + (height - (rows - 1) * BUMP_PITCH_Y) / 2
+    centre_x = (die[0] + die[2]) / 2
+    centre_y = (die[1] + die[3]) / 2
+    reach_x = int((die[2] - die[0] - BUMP_SIZE) / 2 // BUMP_PITCH)
+    reach_y = int((die[3] - die[1] - BUMP_SIZE) / 2 // BUMP_PITCH)
     step = BUMP_SIZE / POINTS_PER_BUMP
     offsets = [(index + 0.5) * step - BUMP_SIZE / 2 for index in range(POINTS_PER_BUMP)]
+    nets = sorted(straps)
     points = {}
-    for net, shapes in straps.items():
-        columns = sorted(shapes)[::2]
-        for x, width, bottom, top in columns:
-            for row in range(rows):
-                centre = first + row * BUMP_PITCH_Y
+    for row in range(-reach_y, reach_y + 1):
+        y = centre_y + row * BUMP_PITCH
+        for column in range(-reach_x, reach_x + 1):
+            x = centre_x + column * BUMP_PITCH
+            net = nets[(row + column) % len(nets)]
+            for strap_x, width, bottom, top in sorted(straps[net]):
+                if abs(strap_x - x) > BUMP_SIZE / 2:
+                    continue
                 for offset in offsets:
-                    y = centre + offset
-                    if bottom <= y <= top:
-                        points.setdefault(net, []).append((round(x, 3), round(y, 3)))
+                    if bottom <= y + offset <= top:
+                        points.setdefault(net, []).append((round(strap_x, 3), round(y + offset, 3)))
     return points
 
 

@@ -10,59 +10,94 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine between the tile rows
+# tile rows
 set tile_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mac_tile"} {
     lappend tile_boxes [$inst getBBox]
   }
 }
-set spine_bottom 0
-set spine_top [[$block getDieArea] yMax]
+set south_middle 0
+set north_middle 0
 foreach box $tile_boxes {
+  set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   if {[$box yMin] > [[$block getDieArea] yMax] / 2} {
-    set spine_top [expr {min($spine_top, [$box yMin])}]
+    set north_middle $middle
   } else {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    set south_middle $middle
   }
 }
-set spine_centre [expr {($spine_bottom + $spine_top) / 2.0 / $dbu}]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-
-# M8 pairs repeat every 10.8 um, and one pair is centred on the spine so
-# that the spine's M5 straps reach M8 inside it. The straps are 1.0 um wide
-# because each one feeds the tile pins that it crosses, and at 0.4 um the tile
-# pins furthest from an M9 strap took most of the engine's drop. The spine's
-# pair stands 2.6 um apart, so that its two rows of via stacks fall into
-# different gcell rows of the spine; 0.8 um apart they overflowed the spine's
-# middle row at global route.
-set m8_width 1.0
-set m8_spacing 2.6
-set m8_pitch 10.8
-set m8_offset [expr {fmod($spine_centre - $core_bottom - $m8_spacing / 2 - $m8_width, $m8_pitch)}]
 
 define_pdn_grid -name engine -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# the spine's M5 straps alternate every 5.4 um rather than pairing up, so that
+# the spine's M5 straps alternate every 2.7 um rather than pairing up, so that
 # no spine column loses the M4 tracks of two via stacks from the rails
-add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid engine -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_first 0.3
+add_pdn_stripe -grid engine -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch \
+  -offset $m5_first
 
-# M9 carries each bump's current along the straps to the next bump row, so
-# the straps take most of the pitch: M9 holds no signal wires
-add_pdn_stripe -grid engine -layer M9 -width 5.0 -spacing 5.8 -pitch 21.6 -offset 5.0
+# Every M8 strap is centred on an M6 track, so that the M6 pads of the stacks
+# from M5 sit on the tracks and each takes as few spine tracks as it can.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridPatternY 0] m6_origin m6_count m6_step
+set m6_origin [expr {$m6_origin / double($dbu)}]
+set m6_step [expr {$m6_step / double($dbu)}]
+proc on_m6_track {y} {
+  expr {$::m6_origin + round(($y - $::m6_origin) / $::m6_step) * $::m6_step}
+}
+
+# A tile draws its current at the middle of its M5 straps, where 0.12 um of M5
+# drops 4 ohm a micron and each stack into the tile keeps to three rows of
+# cuts. So narrow straps of alternating supply cover each row's middle, a VDD
+# strap on the middle itself, and the band carries the row's current along.
+set m8_pitch [expr {round(($north_middle - $south_middle) / 10 / $m6_step) * $m6_step}]
+set band_width 0.48
+set band_step [expr {10 * $m6_step}]
+set band_reach 4
+set band_half [expr {$band_reach * $band_step + $band_width / 2}]
+foreach middle [list $south_middle $north_middle] {
+  set centre [on_m6_track $middle]
+  for {set index -$band_reach} {$index <= $band_reach} {incr index} {
+    set net [expr {$index % 2 == 0 ? "VDD" : "VSS"}]
+    add_pdn_stripe -grid engine -layer M8 -nets $net -width $band_width -pitch $m8_pitch -number_of_straps 1 \
+      -offset [expr {$centre + $index * $band_step - $core_bottom}]
+  }
+}
+
+# Elsewhere M8 pairs repeat about ten times between the two rows' middles,
+# half a pitch from each, so that every tile strap meets both supplies every
+# 10 um along its length. pdngen drops a strap that comes too near another
+# without a word, so the pairs' clearance from the bands is checked here.
+set m8_width 0.96
+set m8_centres [expr {24 * $m6_step}]
+set m8_first [on_m6_track [expr {$south_middle + $m8_pitch / 2 - $m8_centres / 2}]]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach centre [list $m8_first [expr {$m8_first + $m8_centres}]] {
+  for {set y [expr {fmod($centre, $m8_pitch)}]} {$y < $die_top} {set y [expr {$y + $m8_pitch}]} {
+    foreach middle [list $south_middle $north_middle] {
+      if {abs($y - $middle) < $band_half + 0.5 + $m8_width / 2} {
+        error "the M8 strap at $y um comes within the spacing rule of the band at $middle um"
+      }
+    }
+  }
+}
+add_pdn_stripe -grid engine -layer M8 -nets {VDD VSS} -width $m8_width -spacing [expr {$m8_centres - $m8_width}] \
+  -pitch $m8_pitch -offset [expr {fmod($m8_first - $core_bottom, $m8_pitch)}]
+
+# M9 holds no signal wires, so it takes two thirds of the area at the rule's
+# largest width; each bump then lands on two or three straps of its supply
+add_pdn_stripe -grid engine -layer M9 -width 1.96 -spacing 1.118 -pitch 6.156 -offset 1.0
 add_pdn_connect -grid engine -layers {M1 M2}
 
-# The spine's 10.8 um set lands in a channel or an edge strip by chance, and
-# where it leaves a net out, that net's rails in the strip reach a strap only
+# The spine's straps land in a channel or an edge strip by chance, and where
+# they leave a net out, that net's rails in the strip reach a strap only
 # through the spine's rows: the rows at the far ends of the strips, beside the
 # core's edges, then took the engine's worst drop. Each strip gets a strap of
 # every net that the set leaves out there, at the strip's centre.
-set m5_width 0.12
-set m5_pitch 10.8
-set m5_first 0.3
 set m5_nets {VSS VDD}
 set strip_keep_out 0.3
 set strips {}
@@ -95,15 +130,16 @@ add_pdn_connect -grid engine -layers {M2 M5} -ongrid {M3 M4}
 
 # cuts above M5 at 114 nm: the default arrays break the V6 and V8 spacing rules.
 # Two rows of cuts from the spine's M5 straps to M8 leave the M6 tracks of the
-# others to the spine's buses; with three rows global route overflowed there.
-add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch {0.114 0.114} -ongrid {M6 M7} -max_rows 2
+# others to the spine's buses. The M6 pads are not snapped to the tracks: where
+# a strap meets the end of an M5 strap, a snapped pad moved the V6 cuts off the
+# V7 cuts, and the M7 pad between them failed the V7 enclosure rule.
+add_pdn_connect -grid engine -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# tiles: their M5 straps meet the engine's M8
+# tiles: the stacks keep to three rows of cuts, because over the tiles they
+# close the M6 tracks that the spine's buses and chains take
 define_pdn_grid -name tiles -macro -cells mac_tile -voltage_domains CORE -halo {0.2 0.2 0.2 0.2}
-# the stacks into the tiles keep to three rows as well, because over the
-# tiles they close the M6 tracks that the spine's buses and chains take
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114} -ongrid {M6 M7} -max_rows 3
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 3
 
 pdngen
 check_power_grid -net VDD
