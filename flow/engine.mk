@@ -26,9 +26,12 @@ ENGINE_THREADS := 6
 $(ENGINE_BUILD)/%: private THREADS := $(ENGINE_THREADS)
 
 # margins over the estimated and extracted timing, for what sign-off's own
-# extraction reads differently
+# extraction reads differently. Hold keeps 20 ps because the flat engine takes
+# the port delays from the mean clock arrival over every flop, tiles included,
+# which at FF is 20 ps earlier than the top's own, and the chain inputs then
+# missed hold by 3 ps with 10.
 ENGINE_SETUP_MARGIN ?= 20
-ENGINE_HOLD_MARGIN ?= 10
+ENGINE_HOLD_MARGIN ?= 20
 
 # tracks of global route overflow that the stage lets through to detailed routing
 ENGINE_OVERFLOW_LIMIT ?= 0

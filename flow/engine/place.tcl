@@ -375,6 +375,15 @@ foreach blockage [$block getBlockages] {
   lappend keep_outs [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Every port but the clock gets the smallest buffer, which the repairs are
+# barred from, so it is let in for this step alone. They go in ahead of global placement, which
+# then spreads them with the rest: set under their pins after it, the buffers of
+# the south edge's dense AXI4-Lite pins overflowed the spine's tracks.
+set port_buffer BUFx2_ASAP7_75t_L
+unset_dont_use $port_buffer
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_dont_use $port_buffer
+
 # no timing weights: their trial repairs buffered the spine's buses in
 # place, and the buffers crowded the spine's tracks; the scan enable gets its
 # own tree after placement
@@ -386,6 +395,69 @@ foreach inst $arranged {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# an input is buffered when it drives a lone buffer, or nothing
+proc is_buffered {port} {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    return 1
+  }
+  expr {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]}
+}
+
+# buffer_ports leaves out inouts and the inputs that case analysis holds
+# (test_mode, scan_en), so these get theirs one by one. They are kept from the
+# repairs, which take buffers put in by hand out again.
+set held_buffers {}
+unset_dont_use $port_buffer
+foreach port [all_inputs -no_clocks] {
+  if {[is_buffered $port]} {
+    continue
+  }
+  set name [regsub -all {\W} [get_full_name $port] _]
+  lappend held_buffers [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered]
+}
+if {[llength $held_buffers]} {
+  set_dont_touch $held_buffers
+}
+set_dont_use $port_buffer
+
+# the buffers put in by hand go beside the first cell that they drive
+foreach buffer $held_buffers {
+  set load {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set load $iterm
+      break
+    }
+  }
+  if {$load eq ""} {
+    error "port buffer [$buffer getName] drives nothing"
+  }
+  set box [$load getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row [lindex $spine_rows 0]
+  foreach candidate $spine_rows {
+    if {[lindex $candidate 0] <= $y} {
+      set row $candidate
+    }
+  }
+  $buffer setOrient [lindex $row 1]
+  $buffer setLocation [expr {$core_left + (($x - $core_left) / $site_width) * $site_width}] [lindex $row 0]
+  $buffer setPlacementStatus PLACED
+}
+
+# every input now drives one buffer, or nothing
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    error "input [get_full_name $port] still drives [llength [$net getITerms]] pins"
+  }
+}
+puts "input port buffers: [llength $held_buffers] put in by hand"
+
 estimate_parasitics -placement
 repair_design
 
