@@ -249,7 +249,7 @@ vt-share-engine-fault:
 
 # pictures for the documents, drawn from the build by OpenROAD and committed
 .PHONY: pictures
-ENGINE_PICTURE_STAGE ?= 5_clock
+ENGINE_PICTURE_STAGE ?= 9_final
 DOC_PICTURES := doc/pictures/mac_tile.jpg doc/pictures/dcn_engine.jpg doc/pictures/dcn_engine_congestion.jpg
 
 pictures: $(DOC_PICTURES)

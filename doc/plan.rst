@@ -1072,12 +1072,9 @@ with the height about twice the width and both snapped to the placement
 grid (0.054 um sites, 0.270 um rows). Scan flops are larger than plain flops
 (0.3645 um2 against 0.2916 um2), so the area is taken after scan insertion.
 
-The placement run of the tile flow used an outline of 47.0 x 92.1 um and
-measured 54% utilization before the clock tree, that is about 2,340 um2 of
-cells. Grown by 10 to 20% that is 4,290 to 4,680 um2 at 60%, against 4,330
-um2 in the present outline. The outline therefore holds if the tree and
-repair add no more than about 11%, and grows by up to 8% in area otherwise.
-It is not frozen yet. The routed tile decides it before RTL freeze.
+The outline is frozen at 45.036 x 88.020 um (3,964 um2 die, 3,681 um2 of
+rows). The placed tile fills 59.6% of its rows and the routed tile 62.0%,
+after the clock tree and repair added 4% to the cell area.
 
 Engine outline
 --------------
@@ -1087,11 +1084,12 @@ Engine outline
     width  = 8 * tile width  + 7 * channel + 2 * end margin
     height = 2 * tile height + spine + 2 * edge margin
 
-With the placed tile's 47 x 92 um, channels of 4 um, end margins of 5.5 um
-and edge margins of 6.5 um this gives 415 x 209 um, a ratio of 1.99. All of
-these are estimates. The frozen outline follows from the sized tile, and the
-channel width comes from the trial clock tree and the repeaters it needs,
-never above 12 um.
+The outline is frozen at 393.228 x 191.700 um, a ratio of 2.05, with
+channels of 4.212 um between tile columns, end margins of 1.728 um and edge
+margins of 1.890 um. The spine is 11.880 um high (44 rows). The channel
+width is 4.5 um rounded down to the column step that keeps each tile's M5
+supply pins on the top's M5 tracks, and it holds the clock buffers and
+repeaters of the column.
 
 Layers
 ------
@@ -1208,11 +1206,48 @@ has about 6,480 M7 tracks for 523 pins.
 Power
 -----
 
-Each tile has its own grid from the M1 rails to its M5 straps. The engine
-grid runs on M8 and M9 and reaches the tile straps and the spine's rails
-through via stacks. The static IR-drop limit of 3% per rail is shared between
-the levels, because their drops add. A tile takes 1.0% and the engine grid
-2.0%.
+Each tile has its own grid from the M1 rails to its M5 straps, eight of each
+supply, 0.12 um wide and 5.4 um apart. The static IR-drop limit of 3% per rail
+is shared between the levels, because their drops add. A tile takes 1.0% and
+the engine grid 2.0%.
+
+The engine grid has rails on M1 and M2, M5 straps in the spine, the channels
+and the edge strips, and straps on M8 and M9, which carry no signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Layer
+     - Straps
+     - Reason
+   * - M5
+     - 0.12 um, VDD and VSS alternating every 2.7 um, and one of each supply
+       in every channel and edge strip
+     - feeds the spine's rails, whose cells draw a tenth of the engine's
+       current
+   * - M8, bands
+     - nine straps of 0.48 um at a 0.64 um step on each tile row's middle,
+       VDD on the middle and VSS either side
+     - the static drop analysis takes a tile's current at the middle of its
+       strap pins, and
+       0.12 um of M5 drops about 4 ohm a micron
+   * - M8, pairs
+     - VDD and VSS of 0.96 um, 1.536 um apart, every 9.984 um elsewhere
+     - every tile strap meets both supplies every 10 um along its length
+   * - M9
+     - 1.96 um, VDD and VSS alternating every 3.078 um
+     - spreads each bump's current onto two or three straps of its supply
+
+Every M8 strap is centred on an M6 track. Stacks from the spine's M5 straps to
+M8 have two rows of cuts and those into the tiles three, so that over the
+spine and over the tiles' edges they leave the M6 tracks to the buses and
+chains.
+
+The NPU's bump plan lies outside the engine, so sign-off feeds the grid from
+a 40 um array of 16 um bumps centred on the engine, with VDD and VSS
+alternating along rows and columns. Each bump feeds the M9 straps of its
+supply that lie under it. The NPU must feed the engine at least this well.
 
 Clock tree
 ==========

@@ -83,3 +83,12 @@ what was run, what failed and what changed next.
      - 3
      - 490
      - 3,013
+   * - `08_engine_signoff_pass <08_engine_signoff_pass.rst>`_
+     - dcn_engine
+     - sign-off, SIGNOFF PASS
+     - +73.8
+     - 0
+     - +18.0 (FF)
+     - 4
+     - 0
+     - 3,085

@@ -1,4 +1,18 @@
 name,figure,value
+dcn_engine,bench_cycles,1416
+dcn_engine,bench_cycles_per_pixel_tap,16
+dcn_engine,cell_area_um2,3084.87
+dcn_engine,core_area_um2,73895.4
+dcn_engine,die_area_um2,75381.8
+dcn_engine,excepted_endpoints,0
+dcn_engine,exceptions,3
+dcn_engine,hold_slack_ns,0.018025
+dcn_engine,period_ns,1
+dcn_engine,power_mw,112.361
+dcn_engine,setup_slack_ns,0.073807
+dcn_engine,synth_cells,16261
+dcn_engine,timed_endpoints,26487
+dcn_engine,wire_length_um,330202
 mac_tile,bench_cycles,1408
 mac_tile,bench_cycles_per_pixel_tap,16
 mac_tile,cell_area_um2,2259.29

@@ -376,9 +376,8 @@ foreach blockage [$block getBlockages] {
 }
 
 # Every port but the clock gets the smallest buffer, which the repairs are
-# barred from, so it is let in for this step alone. They go in ahead of global placement, which
-# then spreads them with the rest: set under their pins after it, the buffers of
-# the south edge's dense AXI4-Lite pins overflowed the spine's tracks.
+# barred from, so it is let in for this step alone. The buffers go in ahead of
+# global placement, which places them with the rest.
 set port_buffer BUFx2_ASAP7_75t_L
 unset_dont_use $port_buffer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
