@@ -132,3 +132,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_pixel_tap"
 max = 16.0
+
+# outline frozen with the RTL: 393.2 x 191.7 um, sixteen tiles at 60% and channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 75382.0

@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline frozen with the RTL, sized for 60% placed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3964.1
