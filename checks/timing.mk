@@ -1,7 +1,7 @@
-.PHONY: flat-timing flat-timing-fault clock-targets clock-targets-fault
+.PHONY: flat-timing flat-timing-fault clock-targets clock-targets-fault path-classes
 
 # the engine and its tiles timed flat, each session with one corner and one mode
-FLAT_BUILD := build/flat
+FLAT_BUILD ?= build/flat
 FLAT_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
 FLAT_TILE_RESULTS ?= $(TILE_BUILD)
 FLAT_LIBERTY_SS = $(LIBERTY_FILES)
@@ -16,12 +16,13 @@ FLAT_ENGINE_REPORT ?= build/signoff/dcn_engine/report.json
 # $(call flat_env,NAME,CORNER,SDC)
 flat_env = export FLAT_NAME=$(1) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_SDC=$(3) \
     FLAT_TOP=$(ENGINE) FLAT_TILE_MODULE=$(TILE) FLAT_TILE_COUNT=$(ENGINE_TILES) \
-    FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_RESULTS)/9_final.v FLAT_ENGINE_SPEF=$(FLAT_ENGINE_RESULTS)/9_final.spef \
+    FLAT_TOP_NETLIST=$(FLAT_ENGINE_RESULTS)/9_final.v FLAT_TOP_SPEF=$(FLAT_ENGINE_RESULTS)/9_final.spef \
     FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/9_final.spef \
     FLAT_RESULT=$(FLAT_BUILD)/$(1).result FLAT_PATHS=$(FLAT_BUILD)/$(1).paths
 
-# $(call flat_run,SCRIPT,NAME,CORNER,SDC) runs one session and shows its figures and verdict
-flat_run = ( $(call flat_env,$(2),$(3),$(4)); rm -f $(FLAT_BUILD)/$(2).result; \
+# $(call flat_run,SCRIPT,NAME,CORNER,SDC[,EXPORTS]) runs one session and shows its figures and
+# verdict; EXPORTS, ending in a semicolon, changes the environment after flat_env
+flat_run = ( $(call flat_env,$(2),$(3),$(4)); $(5) rm -f $(FLAT_BUILD)/$(2).result; \
     $(call layout,$(1),$(FLAT_BUILD)/$(2).log) ) > /dev/null; status=$$?; \
     grep -hE '^(PASS|FAIL|$(2) )' $(FLAT_BUILD)/$(2).log || tail -5 $(FLAT_BUILD)/$(2).log; exit $$status
 
@@ -78,3 +79,29 @@ clock-targets-fault:
 	    then echo "clock targets passed a slow chain register clock"; exit 1; fi
 	grep '^slowed' $(FLAT_BUILD)/fault/clock_SS.log
 	grep -q '^FAIL fault/clock_SS: .*chain_spread' $(FLAT_BUILD)/fault/clock_SS.log
+
+# worst paths by class, for the flat engine and for the tile alone with its own constraints;
+# func lists every class but scan, and shift lists scan
+CLASS_LEVELS := $(ENGINE) $(TILE)
+CLASS_SESSIONS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+class_tile = export FLAT_TOP=$(TILE) FLAT_TILE_COUNT=0 FLAT_TOP_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v \
+    FLAT_TOP_SPEF=$(FLAT_TILE_RESULTS)/9_final.spef;
+class_name = classes/$(1)_$(call flat_name,$(2))
+class_sdc = constraints/$(1)/$(call flat_word,$(2),1).sdc
+
+# $(call class_session,LEVEL,SESSION)
+class_session = ( export FLAT_MODE=$(call flat_word,$(2),1) FLAT_CORNER=$(call flat_word,$(2),2) \
+    FLAT_CHECKS=$(call flat_word,$(2),3); \
+    $(call flat_run,checks/flat/path_classes.tcl,$(call class_name,$(1),$(2)),$(call flat_word,$(2),2),$(call \
+    class_sdc,$(1),$(2)),$(if $(filter $(TILE),$(1)),$(class_tile))) )
+
+path-classes:
+	mkdir -p $(FLAT_BUILD)/classes
+	failed=""; \
+	$(foreach level,$(CLASS_LEVELS),$(foreach session,$(CLASS_SESSIONS),$(call class_session,$(level),$(session)) \
+	    || failed="$$failed $(call class_name,$(level),$(session))";)) \
+	$(foreach level,$(CLASS_LEVELS),{ printf '%-26s %-6s %-9s %10s  %s  %s\n' class check session 'slack (ps)' startpoint endpoint; \
+	    cat $(foreach session,$(CLASS_SESSIONS),$(FLAT_BUILD)/$(call class_name,$(level),$(session)).result); \
+	    } > $(FLAT_BUILD)/classes/$(level).txt || failed="$$failed $(level).txt";) \
+	if [ -n "$$failed" ]; then echo "FAIL path classes:$$failed"; exit 1; fi; \
+	echo "PASS path classes: $(foreach level,$(CLASS_LEVELS),$(FLAT_BUILD)/classes/$(level).txt)"

@@ -1367,6 +1367,25 @@ neighbor's input register. The engines are identical, so the neighbor's input
 register is clocked like this engine's own, and the clock difference across
 the crossing is at most the 60 ps spread of one engine.
 
+Port reference
+--------------
+
+Every port delay of a level counts from the clock arrival at one reference
+register of that level. It is the register whose arrival, midway between early
+and late, lies nearest the mean arrival over the level's own registers at the
+corner being timed. Clock gates are not counted, and each clock has its own
+reference (``core_clk``, and ``axi_clk`` in func). The engine's mean is taken
+over the top's registers only, because the engine is signed off with the tiles
+as timing models, and the tiles' flops count toward each tile's own mean.
+
+The flat timing of the engine links every tile's netlist, so the constraints
+as read would take the mean over all flops of the engine, tiles included. That
+mean is set by the tiles' flops, which the tree reaches earlier than the top's
+registers, so every port path would move by the difference against the
+engine's own timing. The flat check therefore sets each port delay again, with
+the same budget, from the top's register nearest the top's own mean, and
+prints that register and its arrival in each session.
+
 Chain paths
 -----------
 

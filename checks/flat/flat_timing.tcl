@@ -21,24 +21,6 @@ foreach pin [get_pins -of_objects $tiles] {
     if {![string match */clk [get_full_name $pin]]} { lappend boundary $pin }
 }
 
-# The constraints take port delays from the flop nearest the mean clock arrival, which in a
-# flat netlist counts the tiles' flops too, so port paths move against the engine alone.
-set all_sum 0.0
-set top_sum 0.0
-set top_count 0
-set all_count 0
-dict for {pin times} [flop_arrivals] {
-    set time [tcl::mathop::+ {*}$times]
-    set all_sum [expr {$all_sum + $time}]
-    if {[flop_level $pin] eq "top"} {
-        set top_sum [expr {$top_sum + $time}]
-        incr top_count
-    }
-    incr all_count
-}
-puts [format "%s mean clock arrival: %.1f ps over every flop, %.1f ps over the top's own" $::env(FLAT_NAME) \
-    [expr {$all_sum / $all_count / 2}] [expr {$top_sum / $top_count / 2}]]
-
 file delete -force $::env(FLAT_PATHS).full
 set results [open $::env(FLAT_RESULT) w]
 set paths [open $::env(FLAT_PATHS) w]

@@ -3,14 +3,19 @@ proc flat_fail {message} {
     exit 1
 }
 
-# inputs
+# inputs, with no tile netlist where a tile is timed alone
 set liberty_files $::env(FLAT_LIBERTY)
-set engine_netlist $::env(FLAT_ENGINE_NETLIST)
-set engine_spef $::env(FLAT_ENGINE_SPEF)
-set tile_netlist $::env(FLAT_TILE_NETLIST)
-set tile_spef $::env(FLAT_TILE_SPEF)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set tile_count $::env(FLAT_TILE_COUNT)
+set tile_files {}
+if {$tile_count > 0} {
+    set tile_netlist $::env(FLAT_TILE_NETLIST)
+    set tile_spef $::env(FLAT_TILE_SPEF)
+    set tile_files [list $tile_netlist $tile_spef]
+}
 set sdc $::env(FLAT_SDC)
-foreach file [list {*}$liberty_files $engine_netlist $engine_spef $tile_netlist $tile_spef $sdc] {
+foreach file [list {*}$liberty_files $top_netlist $top_spef {*}$tile_files $sdc] {
     if {![file isfile $file] || [file size $file] == 0} { flat_fail "missing or empty input $file" }
 }
 
@@ -18,17 +23,19 @@ foreach file [list {*}$liberty_files $engine_netlist $engine_spef $tile_netlist 
 foreach liberty $liberty_files {
     read_liberty $liberty
 }
-read_verilog $tile_netlist
-read_verilog $engine_netlist
+if {$tile_count > 0} {
+    read_verilog $tile_netlist
+}
+read_verilog $top_netlist
 link_design $::env(FLAT_TOP)
 
 set tiles [get_cells -filter "ref_name == $::env(FLAT_TILE_MODULE)" *]
-if {[llength $tiles] != $::env(FLAT_TILE_COUNT)} {
-    flat_fail "[llength $tiles] instances of $::env(FLAT_TILE_MODULE), expected $::env(FLAT_TILE_COUNT)"
+if {[llength $tiles] != $tile_count} {
+    flat_fail "[llength $tiles] instances of $::env(FLAT_TILE_MODULE), expected $tile_count"
 }
 
 # parasitics of the top, then the tile's once for each copy
-read_spef $engine_spef
+read_spef $top_spef
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_spef
 }
@@ -52,7 +59,11 @@ foreach name [split $annotation \n] {
 if {[llength $unannotated]} {
     flat_fail "[llength $unannotated] loaded drivers have no parasitics, first [lindex $unannotated 0]"
 }
-puts "parasitics: $engine_spef, and $tile_spef on [llength $tiles] tile instances"
+if {$tile_count > 0} {
+    puts "parasitics: $top_spef, and $tile_spef on [llength $tiles] tile instances"
+} else {
+    puts "parasitics: $top_spef"
+}
 
 # constraints on the routed tree
 set ::clock_tree_built 1
@@ -79,4 +90,86 @@ set tile_names [lmap tile $tiles { get_full_name $tile }]
 proc flop_level {pin} {
     set head [lindex [split $pin /] 0]
     expr {$head in $::tile_names ? $head : "top"}
+}
+
+# The constraints take each port budget from the register nearest the mean clock arrival.
+# Read flat, that mean counts the tiles' flops too, where the engine's own sign-off sees the
+# tiles as timing models and counts the top's registers alone. Every port delay that has a
+# reference pin is therefore set again from the top's register nearest the top's own mean.
+set own [dict create]
+set every [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    foreach clock [get_property $pin clocks] {
+        dict set every [get_name $clock] $name $time
+        if {[flop_level $name] eq "top"} { dict set own [get_name $clock] $name $time }
+    }
+}
+
+proc mean_of {times} { expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]} }
+
+# {line clock pin port} of each port delay with a reference pin, as written back
+proc referenced_delays {file} {
+    set found {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+            $line -> - clock pin port]} {
+            lappend found [list $line $clock $pin $port]
+        }
+    }
+    close $channel
+    return $found
+}
+
+set constraints_copy [file rootname $::env(FLAT_RESULT)].sdc
+write_sdc $constraints_copy
+set delays [referenced_delays $constraints_copy]
+if {![llength $delays]} { flat_fail "no port delay with a reference pin in $constraints_copy" }
+
+set reference [dict create]
+foreach clock [lsort -unique [lmap delay $delays { lindex $delay 1 }]] {
+    if {![dict exists $own $clock]} { flat_fail "$clock reaches no register of the top" }
+    set times [dict get $own $clock]
+    set mean [mean_of $times]
+    set ranked [lmap {name time} $times { list [expr {abs($time - $mean)}] $name $time }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] - name time
+    dict set reference $clock $name
+    set taken {}
+    foreach delay $delays {
+        if {[lindex $delay 1] eq $clock} { lappend taken [lindex $delay 2] }
+    }
+    puts [format "%s reference %s: %s at %.1f ps, nearest the mean of the top's %d registers, %.1f ps" \
+        $::env(FLAT_NAME) $clock $name $time [dict size $times] $mean]
+    foreach pin [lsort -unique $taken] {
+        puts [format "%s reference %s as read: %s at %.1f ps, nearest the mean of all %d, %.1f ps" \
+            $::env(FLAT_NAME) $clock $pin [dict get $every $clock $pin] [dict size [dict get $every $clock]] \
+            [mean_of [dict get $every $clock]]]
+    }
+}
+
+# The first delay of a port on each side replaces what was there. A reference pin is part
+# of the delay's key, so with -add_delay the old delay would stay beside the new one.
+set replaced [dict create]
+foreach delay $delays {
+    lassign $delay line clock pin port
+    regexp {^(\S+)} $line -> command
+    set key [list $command $port {*}[regexp -all -inline {\s-(?:min|max|rise|fall)(?=\s)} $line]]
+    set chosen [dict get $reference $clock]
+    set line [string map [list "-reference_pin \[get_pins {$pin}\]" "-reference_pin \[get_pins {$chosen}\]"] $line]
+    if {![dict exists $replaced $key]} { set line [string map {" -add_delay" ""} $line] }
+    dict set replaced $key 1
+    uplevel #0 $line
+}
+
+# every delay must now name the chosen pin, and none may have been added
+write_sdc $constraints_copy
+set rewritten [referenced_delays $constraints_copy]
+if {[llength $rewritten] != [llength $delays]} {
+    flat_fail "[llength $rewritten] port delays with a reference pin after the change, [llength $delays] before"
+}
+foreach delay $rewritten {
+    lassign $delay line clock pin
+    if {$pin ne [dict get $reference $clock]} { flat_fail "a port delay still counts from $pin: $line" }
 }
