@@ -149,6 +149,10 @@ include checks/checks.mk
 include flow/abstract.mk
 include flow/engine.mk
 include checks/timing.mk
+include flow/engine_abstract.mk
+include checks/models.mk
+include checks/array.mk
+include flow/handoff.mk
 
 # continuous integration: the sign-off command's source checks at both levels, the tile
 # through global placement with its equivalence proof, and the project's floorplan check
