@@ -1,3 +1,6 @@
+# every tool must be on the path
+$(foreach tool,gatesyn laypnr poppy eqcheck,$(if $(shell command -v $(tool)),,$(error $(tool) is not on the path)))
+
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1 | head -1)
 LAYOUT_VERSION := $(shell laypnr -version 2>&1 | head -1)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -1)
@@ -5,15 +8,18 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -1)
 # $(call synthesize,LOG)
 synthesize = gatesyn tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }; tools/check_log.sh $(1)
 
-# $(call count_cells,TOP,NETLIST,REPORT)
-count_cells = gatesyn counts $(addprefix --lib ,$(LIBERTY_FILES)) --top $(1) -o $(3) $(2) > /dev/null
+# $(call count_cells,TOP,NETLIST,REPORT) writes the report and shows its total
+count_cells = gatesyn counts $(addprefix --lib ,$(LIBERTY_FILES)) --top $(1) -o $(3) $(2) > /dev/null && sed -n 4p $(3)
+
+# the router's own settings and options, which the engine's stages source
+export LAYOUT_HOOKS := tools/layout.tcl
 
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -exit -no_splash $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; tools/check_log.sh $(2)
 
-# $(call prove,TOP,NETLIST,STAGES,WORK,RTL)
+# $(call prove,TOP,NETLIST,SYNTH_DIR,WORK,RTL), with the hints that synthesis left in SYNTH_DIR
 EQUIVALENCE_SCRIPTS := tools/eqcheck.sh tools/strip_ports.py
-prove = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(LIBERTY_FILES) -- $(5)
+prove = tools/eqcheck.sh $(1) $(2) $(3)/stages $(4) $(LIBERTY_FILES) -- $(5)
 
 # $(call simulate,TOP,FILES,LOG): four-state run from X on one thread, specify blocks off;
 # exits non-zero on a compile error or $fatal
