@@ -56,7 +56,6 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.stamp
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(TILE_BUILD)/1_synth.log)
 	@$(call count_cells,$(TILE),$(SYNTH_DIR)/$(TILE).v,$(TILE_BUILD)/1_synth.cells.rpt)
-	@sed -n 4p $(TILE_BUILD)/1_synth.cells.rpt
 	cp $(SYNTH_DIR)/$(TILE).v $@
 
 $(TILE_BUILD)/2_floorplan.stamp: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
@@ -130,7 +129,7 @@ $(TILE_BUILD)/5_global_place.prove.stamp: $(TILE_BUILD)/5_global_place.odb $(TIL
 	@$(call stamp,$@,$(TILE_BUILD)/5_global_place.v $(TILE_BUILD)/1_synth.v $(TILE_RTL) $(EQUIVALENCE_SCRIPTS),$(EQUIVALENCE_VERSION))
 
 $(TILE_BUILD)/5_global_place.proved: $(TILE_BUILD)/5_global_place.prove.stamp
-	$(call prove,$(TILE),$(TILE_BUILD)/5_global_place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equivalence,$(TILE_RTL))
+	$(call prove,$(TILE),$(TILE_BUILD)/5_global_place.v,$(TILE_BUILD)/synth,$(TILE_BUILD)/equivalence,$(TILE_RTL))
 	touch $@
 
 # pictures, drawn by OpenROAD from the DEF

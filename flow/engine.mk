@@ -105,7 +105,7 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/1_synth.stamp
 # or the value of a setting changes
 # $(call engine_stage,STAGE,SCRIPT,INPUTS,SETTINGS)
 define engine_stage
-$(ENGINE_RESULTS)/$(1).stamp: $(3) $(call tcl_sources,$(ENGINE_SCRIPTS)/$(2).tcl) FORCE
+$(ENGINE_RESULTS)/$(1).stamp: $(3) $(call tcl_sources,$(ENGINE_SCRIPTS)/$(2).tcl) $(LAYOUT_HOOKS) FORCE
 	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) $(4)))
 
 $(ENGINE_RESULTS)/$(1).odb: $(ENGINE_RESULTS)/$(1).stamp

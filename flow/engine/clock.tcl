@@ -18,13 +18,14 @@ foreach net [$block getNets] {
 # model, and the builder balances the top's registers against it
 set_wire_rc -clock -layer M6
 
-# The tree builder trades skew for slack unless bounded, and 50 ps leaves half
-# of the engine's 100 ps for routing. Only the trunk gets the wide rule, since
-# the builder would give every level one here (the tiles cover most of the
-# core) and the spine has no tracks to spare for wide leaf nets.
+# A skew bound of 50 ps leaves half of the engine's 100 ps for routing. Only
+# the trunk gets the wide rule, since the builder would give every level one
+# here (the tiles cover most of the core) and the spine has no tracks to spare
+# for wide leaf nets.
+set tree_skew 50
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 50 -apply_ndr root_only
+  -apply_ndr root_only {*}[router_tree_options $tree_skew]
 detailed_placement
 check_placement -verbose
 global_connect
@@ -41,7 +42,7 @@ report_scenes
 # repair in both modes at both corners; limits were repaired at placement,
 # and a second pass here only cut long spine wires again
 repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) {*}[router_hold_options]
 detailed_placement
 check_placement -verbose
 global_connect

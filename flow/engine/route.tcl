@@ -34,14 +34,12 @@ repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN)
 # Hold repair pads only the ends under the margin. Padding every end that
 # meets it put a hold cell on nearly every collector and port bit, some 1,900
 # in the spine, where about 30 ends were under the margin.
-repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN) {*}[router_hold_options]
 detailed_placement
 check_placement -verbose
 global_connect
 tee -variable rerouting -quiet [list global_route -end_incremental -congestion_report_file $reports/congestion.rpt]
-if {[regexp {(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $rerouting -> edges tracks]} {
-  set overflow [expr {max($overflow, $tracks)}]
-}
+set overflow [expr {max($overflow, [router_incremental_overflow $rerouting])}]
 
 # antennas on the global routes, before the wires are laid
 repair_antennas -ratio_margin 10

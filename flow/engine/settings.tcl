@@ -19,10 +19,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
 
-# The router's repairs also buffer nets over the tiles against crosstalk,
-# which no sign-off limit asks for; at global route that took 7,600 buffers
-# into the spine and overflowed it by 2,200 tracks.
-set_signoff_parts -noise_cures 0
+# the router's own settings and options
+source $::env(LAYOUT_HOOKS)
 
 # hold cells for hold repair, which the kit-wide list bars with the other
 # smallest cells; with BUFx4 alone the tree stage took 459 hold buffers, with
