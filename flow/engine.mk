@@ -26,17 +26,19 @@ ENGINE_THREADS := 6
 $(ENGINE_BUILD)/%: private THREADS := $(ENGINE_THREADS)
 
 # margins over the estimated and extracted timing, for what sign-off's own
-# extraction reads differently. Hold keeps 20 ps because the flat engine takes
-# the port delays from the mean clock arrival over every flop, tiles included,
-# which at FF is 20 ps earlier than the top's own, and the chain inputs then
-# missed hold by 3 ps with 10.
+# extraction reads differently. Hold keeps 20 ps. The flat check now takes the
+# port delays from the top's own registers, so 10 ps would meet hold there too,
+# but the 700 hold cells that 10 ps saves did not ease the spine's global route
+# (8 and 2 tracks over on two draws, against 4 and 0), and the layout signed off
+# with 20 ps has 18 ps of hold at FF.
 ENGINE_SETUP_MARGIN ?= 20
 ENGINE_HOLD_MARGIN ?= 20
 
 # Tracks of global route overflow that the stage lets through to detailed
 # routing. The spine ends with 2 to 4 edges one track over the 25% reserve,
-# every one with free tracks, and detailed routing clears them; the overflow
-# stays listed in signoff/pending, and a larger one stops the flow.
+# and detailed routing clears them; the changes tried to remove them are in
+# runs/09. The overflow stays listed in signoff/pending, and a larger one
+# stops the flow.
 ENGINE_OVERFLOW_LIMIT ?= 5
 
 # the top's stitched netlist and chain list, for the scan shift check
