@@ -194,12 +194,13 @@ floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
 	python3 checks/floorplan.py engine $(ENGINE_RESULTS)/4_place.def --lef $(TILE_LEF) \
 	    $(addprefix --lef ,$(CELL_LEF_FILES)) --settings flow/engine/settings.tcl
 
-# every level from RTL to GDS, the sign-off command at each level, then the project's own
-# checks; every step runs, and the target fails at the end if any of them failed
+# every level from RTL to GDS and its views, the sign-off command at each level, then the
+# project's own checks and the hand-off folder; every step runs, and the target fails at the
+# end if any of them failed
 .PHONY: signoff
-SIGNOFF_STEPS := tile-gds tile-abstract engine-gds
+SIGNOFF_STEPS := tile-gds tile-abstract engine-gds engine-abstract
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
-    flat-timing clock-targets
+    flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault handoff
 
 signoff:
 	$(MAKE) $(SIGNOFF_STEPS)
