@@ -6,6 +6,68 @@ source [file join [file dirname [info script]] scenes.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 set_propagated_clock [all_clocks]
 
+# An abutted neighbor's outer M9 strap lies across the west or east edge, so a
+# strap nearer an edge than half the 1.0 um spacing of wide M9 would break the
+# rule there. The grid's outer straps are 0.02 and 0.34 um from the edges,
+# carry no bump, and are taken out with their vias to M8.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set clearance [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+proc top_layer_of {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  [$via getTopLayer] getName
+}
+set removed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set spans {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      if {[$sbox xMin] - [$die xMin] < $clearance || [$die xMax] - [$sbox xMax] < $clearance} {
+        lappend spans [list [$sbox xMin] [$sbox xMax]]
+        lappend removed "[$net getName] at [expr {([$sbox xMin] + [$sbox xMax]) / 2}]"
+        odb::dbSBox_destroy $sbox
+      }
+    }
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [top_layer_of $sbox] ne "M9"} {
+        continue
+      }
+      foreach span $spans {
+        if {[$sbox xMin] >= [lindex $span 0] && [$sbox xMax] <= [lindex $span 1]} {
+          odb::dbSBox_destroy $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"
+          && ([$box xMin] - [$die xMin] < $clearance || [$die xMax] - [$box xMax] < $clearance)} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+if {[llength $removed] != 2} {
+  error "expected the two outer M9 straps near the edges, found [llength $removed]: $removed"
+}
+puts "outer M9 straps taken out: [join $removed {, }]"
+
 # fill every gap in the rows, each threshold voltage with its own fillers;
 # decap cells stay out, because placed after routing their metal can break
 # spacing to the wires
