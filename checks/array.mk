@@ -55,3 +55,10 @@ array-check-fault: $(ENGINE_ABSTRACT_TARGET)
 	grep -qF 'mismatch $(ARRAY_FAULT_PIN) / $(ARRAY_FAULT_TWIN): offset ' $(ARRAY_FAULT_BUILD)/check.log
 	grep -qxF 'FAIL array check: pin mismatches: 1 of 73 pairs' $(ARRAY_FAULT_BUILD)/check.log || \
 	    { echo "failed, but not with the moved pin alone"; exit 1; }
+	python3 checks/array/lef_pins.py edge $(ENGINE_LEF) $(ARRAY_FAULT_BUILD)/edge_strap.lef \
+	    --pin VDD --layer M9 --distance 0.3
+	$(call changed,$(ENGINE_LEF),$(ARRAY_FAULT_BUILD)/edge_strap.lef)
+	if python3 checks/array/abutment.py $(ARRAY_FAULT_BUILD)/edge_strap.lef > $(ARRAY_FAULT_BUILD)/edge.log; \
+	    then cat $(ARRAY_FAULT_BUILD)/edge.log; echo "the array check passed a strap 0.3 um from the edge"; exit 1; fi
+	grep '^edge clearance' $(ARRAY_FAULT_BUILD)/edge.log
+	grep -qxF 'edge clearance faults: 1' $(ARRAY_FAULT_BUILD)/edge.log

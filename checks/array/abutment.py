@@ -62,6 +62,34 @@ def differences(macro, east_name, west_name):
     return found
 
 
+# The kit's deck asks for up to 1.0 um between edges of wide metal (M9.S.8), so a shape that
+# does not meet a twin of its own net at the opposite edge keeps half of that from the west
+# and east edges, where the neighbor's shapes lie.
+EDGE_CLEARANCE_UM = 0.5
+
+
+def edge_faults(macro, skipped):
+    """Pin shapes that come nearer the west or east edge than the clearance, or touch one
+    without a twin of the same pin and layer at the same height on the other."""
+    limit = round(EDGE_CLEARANCE_UM * macro.units)
+    faults = []
+    for pin in macro.pins.values():
+        if pin.name in skipped:
+            continue
+        for shape in pin.shapes:
+            for edge, gap in (("west", shape.x1), ("east", macro.width - shape.x2)):
+                if gap == 0:
+                    other = "east" if edge == "west" else "west"
+                    if not any(twin.layer == shape.layer and (twin.y1, twin.y2) == (shape.y1, shape.y2)
+                               and other in macro.edges(twin) for twin in pin.shapes):
+                        faults.append(f"{pin.name} on {shape.layer} meets the {edge} edge with no twin "
+                                      f"on the {other} edge")
+                elif gap < limit:
+                    faults.append(f"{pin.name} on {shape.layer} lies {macro.microns(gap):.3f} um from the "
+                                  f"{edge} edge")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="the engine's LEF view")
@@ -87,7 +115,12 @@ def main():
             mismatches += 1
             print(f"mismatch {east_name} / {west_name}: {', '.join(found)}")
     print(f"pin mismatches: {mismatches} of {len(pairs)} pairs")
-    return 1 if mismatches else 0
+
+    faults = edge_faults(macro, {name for pair in pairs for name in pair})
+    for fault in faults:
+        print(f"edge clearance: {fault}")
+    print(f"edge clearance faults: {len(faults)}")
+    return 1 if mismatches or faults else 0
 
 
 if __name__ == "__main__":

@@ -221,6 +221,46 @@ def move_pin(source, target, pin_name, distance):
     return edge, moved
 
 
+def shift_to_edge(source, target, pin_name, layer, distance):
+    """Copy a LEF with the pin's shape nearest the east edge on one layer moved to end
+    distance microns from that edge."""
+    macro = read_macro(source)
+    pin = macro.pins.get(pin_name)
+    shapes = [shape for shape in pin.shapes if shape.layer == layer] if pin else []
+    if not shapes:
+        raise LefError(f"{source}: no shape of pin {pin_name} on {layer}")
+    outer = max(shapes, key=lambda shape: shape.x2)
+    shift = macro.microns(macro.width - outer.x2) - distance
+
+    inside = False
+    current = None
+    moved = 0
+    lines = []
+    with open(source) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words[:2] == ["PIN", pin_name]:
+                inside = True
+            elif words[:2] == ["END", pin_name]:
+                inside = False
+            elif inside and words[:1] == ["LAYER"]:
+                current = words[1]
+            elif inside and current == layer and words[:1] == ["RECT"] and \
+                    round(float(words[3]) * macro.units) == outer.x2 and round(float(words[2]) * macro.units) == outer.y1:
+                values = [float(value) for value in words[1:5]]
+                values[0] += shift
+                values[2] += shift
+                indent = line[:len(line) - len(line.lstrip())]
+                line = indent + "RECT " + " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in values) + " ;\n"
+                moved += 1
+            lines.append(line)
+    if moved != 1:
+        raise LefError(f"{source}: found {moved} rectangles to move for pin {pin_name}")
+    with open(target, "w") as handle:
+        handle.writelines(lines)
+    return shift
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -230,7 +270,23 @@ def main():
     move.add_argument("--pin", required=True)
     move.add_argument("--tracks", type=int, default=1)
     move.add_argument("--tech", required=True, help="technology LEF with the layer pitches")
+    edge = commands.add_parser("edge", help="copy a LEF with a pin's outer shape on a layer moved near the east edge")
+    edge.add_argument("lef")
+    edge.add_argument("copy")
+    edge.add_argument("--pin", required=True)
+    edge.add_argument("--layer", required=True)
+    edge.add_argument("--distance", type=float, required=True, help="microns from the east edge")
     arguments = parser.parse_args()
+
+    if arguments.command == "edge":
+        try:
+            shift = shift_to_edge(arguments.lef, arguments.copy, arguments.pin, arguments.layer, arguments.distance)
+        except LefError as error:
+            print(f"lef pins: {error}")
+            return 1
+        print(f"moved the outer {arguments.layer} shape of {arguments.pin} by {shift:.3f} um, to "
+              f"{arguments.distance:.3f} um from the east edge, into {arguments.copy}")
+        return 0
 
     try:
         macro = read_macro(arguments.lef)

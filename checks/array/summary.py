@@ -58,6 +58,14 @@ def read_mismatches(path):
     raise ReportError(f"{path}: no line with the number of pin mismatches")
 
 
+def read_edge_faults(path):
+    for line in read_lines(path):
+        match = re.fullmatch(r"edge clearance faults: (\d+)", line)
+        if match:
+            return int(match.group(1))
+    raise ReportError(f"{path}: no line with the number of edge clearance faults")
+
+
 def described(path, check, registers):
     """The arc pair of a path and the registers at its two ends, from its two pins."""
     _, source, sink = path
@@ -121,6 +129,13 @@ def main():
         print(f"pin mismatches: {mismatches} of {pairs} chain pin pairs")
         if mismatches or pairs != len(CHAIN_NETS):
             failures.append(f"pin mismatches: {mismatches} of {pairs} pairs")
+    except ReportError as error:
+        failures.append(str(error))
+    try:
+        faults = read_edge_faults(arguments.abutment)
+        print(f"edge clearance faults: {faults}")
+        if faults:
+            failures.append(f"edge clearance faults: {faults}")
     except ReportError as error:
         failures.append(str(error))
 
