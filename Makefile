@@ -196,7 +196,7 @@ floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
 
 # every level from RTL to GDS and its views, the sign-off command at each level, then the
 # project's own checks and the hand-off folder; every step runs, and the target fails at the
-# end if any of them failed
+# end if any of them failed; SIGNOFF_ARGS adds options, such as --record
 .PHONY: signoff
 SIGNOFF_STEPS := tile-gds tile-abstract engine-gds engine-abstract
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
@@ -205,8 +205,8 @@ SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-sh
 signoff:
 	$(MAKE) $(SIGNOFF_STEPS)
 	failed=""; \
-	signoff run signoff/mac_tile.toml -j $(SIGNOFF_CORES) || failed="$$failed mac_tile"; \
-	signoff run signoff/dcn_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed dcn_engine"; \
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed="$$failed mac_tile"; \
+	signoff run signoff/dcn_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || failed="$$failed dcn_engine"; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
