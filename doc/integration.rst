@@ -55,11 +55,171 @@ M6 with identical offsets, so no routing is needed between engines.
      - Same, own port
      - Same, own port
 
+Placement
+=========
+
+The engine is a rectangle of 393.228 x 191.700 um with its origin at the
+south-west corner. All four engines are placed R0, with no mirroring or
+rotation, side by side without a gap. Measured from the origin of engine 0,
+engine e has its origin at x = e x 393.228 um and y = 0.
+
+The chain pins are on M6, 73 on each of the west and east edges, at every
+second M6 track across the spine in the middle of the edge. Each east pin has
+the layer, offset, width and depth of its twin on the west edge, so at the
+abutment every ``chain_out_data`` and ``chain_hold_in`` pin lies on the
+matching ``chain_in_data`` or ``chain_hold_out`` pin of the east neighbor.
+The offsets of all pins are listed in *Engine pin order*, which is
+generated from the engine's LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``chain_in_data[71:0]``, ``chain_hold_out``
+     - M6
+   * - east
+     - ``chain_out_data[71:0]``, ``chain_hold_in``
+     - M6
+   * - north
+     - weight port, partial-sum port
+     - M7
+   * - south
+     - gather port, offset port, AXI4-Lite, ``axi_clk_phase``, ``clk``,
+       ``rst_n``, ``reg_rst_n``, ``scan_in``, ``scan_out``, ``scan_en``,
+       ``test_mode``
+     - M7
+
+The engine routes its signals on M1 to M7 and its power grid on M8 and M9.
+Every layer up to M9 is therefore taken, and the NPU must route no wire over
+an engine. Only the kit's pad layer above M9 is left to the NPU, for the bumps
+that feed the engine's M9 straps. The north and south pins are reached on M7
+from outside the outline.
+
+Clock
+=====
+
+``clk`` enters on the south edge at the centre (x = 196.624 um) on M7, and
+the engine's own tree takes it to the spine centre and along the spine. The
+Liberty views give the insertion of that tree as the two clock tree path
+arcs of ``clk``. They hold the mean arrival of a rising edge at the engine's
+779 port registers, early and late, against the slew at the pin. The NPU's
+clock tree builder reads them as the engine's insertion delay, so that the
+NPU's registers at the engine's ports are clocked together with the engine's
+port registers.
+
+.. list-table:: Clock tree path arcs of ``clk``, rising edge
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Early, 0 ps slew
+     - Late, 0 ps slew
+     - Early, 80 ps slew
+     - Late, 80 ps slew
+   * - SS
+     - 302.3 ps
+     - 314.6 ps
+     - 320.5 ps
+     - 332.6 ps
+   * - TT
+     - 227.3 ps
+     - 236.4 ps
+     - 241.0 ps
+     - 249.8 ps
+   * - FF
+     - 184.3 ps
+     - 191.2 ps
+     - 194.4 ps
+     - 201.1 ps
+
 All four engines take ``clk`` from one NPU clock net, balanced so that it
-reaches each engine's ``clk`` pin at the same time. The chain crossing
-between two engines is closed by the engines' own budgets (350 ps on each
-side and chain registers within 60 ps of each other), so the NPU must not add
-skew between neighbors.
+reaches every engine's ``clk`` pin at the same time. The chain port
+registers of one engine lie within 60 ps of each other (11.3 ps at SS and
+11.0 ps at FF in the routed engine). The engines are identical, so with
+their ``clk`` pins reached together the chain registers of two neighbors
+share that window, and the clocks at the two ends of a chain crossing differ
+by at most 60 ps. The NPU must not add skew between neighbors.
+
+The delay arcs of the model (clock to output and the clock tree paths) are
+nominal, and the NPU's timing applies its own 5% derate to them as to any
+cell. The setup and hold arcs already contain the engine's derates on its
+own clock and data paths and are used as they are.
+
+Chain timing
+============
+
+The chain crosses from one engine's output register to its neighbor's input
+register in one cycle of 1,000 ps. Each engine takes at most 350 ps of it on
+each side, measured from its mean clock arrival: from its last chain
+register to its east pins, and from its west pins to its first chain
+register. The hold signal, which runs east to west, has the same two
+budgets. The engine's constraints give the neighbor the same 350 ps on the
+other side of the pins.
+
+``make array-check`` abuts two engines from the LEF view, both R0 with the
+east one at x = 393.228 um, and compares the layer, offset, width and depth
+of the 73 pin pairs. It then times the 73 chain nets between the engines
+with the engine's Liberty views at SS and FF, with 5% OCV and 30 ps of setup
+and 8 ps of hold uncertainty, in both modes. ``clk`` reaches both engines'
+pins at the same instant in these sessions, so any skew that the NPU leaves
+between neighbors comes off the slacks below, the hold slack at FF first.
+
+.. list-table:: Abutment check
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Session
+     - Chain nets timed
+     - Worst setup
+     - Worst hold
+   * - func, SS
+     - 73 of 73
+     - +345.7 ps
+     - +208.8 ps
+   * - func, FF
+     - 73 of 73
+     - +655.8 ps
+     - +81.0 ps
+   * - shift, SS
+     - 73 of 73
+     - +9,345.7 ps
+     - +208.8 ps
+   * - shift, FF
+     - 73 of 73
+     - +9,655.8 ps
+     - +81.0 ps
+
+In every session the worst setup path is on the hold chain, from
+``u_hold.hold_out_q`` of the east engine to ``u_hold.hold_in_q`` of the west
+engine, and the worst hold path is on chain bit 11, from
+``u_spine.out_data_q[11]`` of the west engine to ``u_spine.chain_in_q[11]``
+of the east engine. None of the 73 pin pairs differs in layer, offset, width
+or depth.
+
+Power
+=====
+
+The engine's supply pins for the NPU are its M9 straps, 1.96 um wide and
+running south to north over the core. VDD and VSS alternate every 3.078 um,
+63 straps of each, with VDD nearest the west edge and VSS nearest the east
+edge. The LEF view also marks
+the grid's M1, M2 and M8 shapes as supply pins (*Engine pin order*).
+
+The static drop limit of 3% on each rail is shared between the levels,
+because their drops add. A tile takes 1.0% and the engine grid 2.0%. At the
+signed-off layout the engine grid drops 1.26% on VDD and 1.25% on VSS, and a
+tile 0.25%. These figures count from the bumps, so the drop of the NPU's
+package and bumps comes on top of them.
+
+The drop was analysed with the engine fed from a 40 um array of 16 um bumps
+centred on the engine, with VDD and VSS bumps alternating along rows and
+columns. Each bump feeds every M9 strap of its supply that lies under it.
+The NPU's bump array over each engine must be at least as dense,
+with bumps at least as large.
 
 Configuration
 =============
@@ -171,3 +331,104 @@ What the NPU guarantees
 * A new configuration is applied only while the row is drained.
 * Resets keep the minimum lengths and the power-up overlap of the interface
   specification, and the NPU resets its port ends with them.
+* ``clk`` reaches the ``clk`` pins of all four engines at the same time.
+* Every engine is fed from a bump array at least as dense as the one under
+  Power.
+
+Views and corners
+=================
+
+``make handoff`` collects the views of both levels, one folder for each
+level, and writes *Engine pin order* again from the engine's LEF view. The
+engine's views are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - View
+     - Contents
+     - Checked
+   * - GDS
+     - Layout of the engine with the sixteen tiles merged
+     - Engine sign-off
+   * - LEF
+     - Outline, pins and obstructions
+     - Abutment check
+   * - Liberty at SS, TT and FF
+     - Timing model of functional mode at each corner
+     - Model check at SS, TT and FF, abutment check at SS and FF
+   * - Netlist
+     - Routed netlist without fill, decap, well-tap, end-cap and antenna
+       cells
+     - Not checked on its own
+   * - Physical netlist
+     - Routed netlist with every cell and the supply connections
+     - Not checked on its own
+   * - SPEF at SS, TT and FF
+     - Parasitics of the routed layout. The kit's extraction has one
+       corner, so the three are copies of one file.
+     - Model check at SS, TT and FF
+   * - SDC of func and shift
+     - Constraints of each mode, with the project's sourced files in place.
+       The port delays count from the routed tree's mean clock arrival,
+       through a procedure that the constraints source from the sign-off
+       command's installation.
+     - Engine sign-off
+
+Both netlists are written from the routed database. Sign-off times the
+routed engine, with the tiles' views, at SS and FF in both modes.
+
+``make model-check`` compares each Liberty view with timing of the routed
+engine at the same corner, at two characterization points (clock slew, data
+slew and outside load of 0 ps, 20 ps and 10 fF, and of 80 ps, 80 ps and
+40 fF). Every port figure and the clock latency at the 779 port registers
+must agree within 10 ps, and they do at every corner.
+
+.. list-table:: Model check
+   :header-rows: 1
+   :widths: 14 22 38 26
+
+   * - Corner
+     - Worst difference
+     - Figure
+     - Worst clock latency difference
+   * - SS
+     - 9.7 ps
+     - setup of ``psum_ready``, fall
+     - -0.3 ps
+   * - TT
+     - 7.7 ps
+     - setup of ``rst_n``, fall
+     - -0.3 ps
+   * - FF
+     - 6.4 ps
+     - setup of ``rst_n``, fall
+     - -0.2 ps
+
+What was not checked
+====================
+
+* The model's ``min_pulse_width`` and ``minimum_period`` arcs on ``clk`` are
+  not compared with the routed engine.
+* The Liberty views cover functional mode only. ``scan_en`` and
+  ``test_mode`` have no arcs, so the abutment check's shift sessions use the
+  functional model with the 10 ns shift clock. The AXI4-Lite address bits
+  1:0, the reserved write data bits (15:12 and 31:28) and the constant
+  responses have no arcs either.
+* The LEF view has no antenna attributes, so the NPU's antenna check sees no
+  gate area or diode behind the engine's pins. It has no SYMMETRY statement
+  either, and the engine was placed and checked R0 only.
+* Rows of more than two engines were not timed. The check times one pair,
+  and every pair of a row is alike.
+* DRC of abutted engines was not run on a merged layout. The abutment check
+  holds every pin shape, the M9 straps included, at least 0.5 um from the
+  west and east edges unless it meets a twin of its own net there, so that
+  neighbors keep the kit's 1.0 um spacing of wide M9 (rule M9.S.8). The
+  engine's outer M9 straps stand 3.1 um and 3.4 um inside its edges.
+  Obstructions in the LEF view are not part of that check.
+* The static drop was analysed for the one bump array under Power, centred
+  on the engine. Other bump offsets were not analysed.
+* The NPU's own clock tree and bumps are outside this repository, so the
+  balance of ``clk`` between engines and the drop outside the engine are not
+  checked here.

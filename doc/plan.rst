@@ -1236,8 +1236,11 @@ and the edge strips, and straps on M8 and M9, which carry no signals.
      - VDD and VSS of 0.96 um, 1.536 um apart, every 9.984 um elsewhere
      - every tile strap meets both supplies every 10 um along its length
    * - M9
-     - 1.96 um, VDD and VSS alternating every 3.078 um
-     - spreads each bump's current onto two or three straps of its supply
+     - 1.96 um, VDD and VSS alternating every 3.078 um, none within 3 um of
+       the west and east edges
+     - spreads each bump's current onto two or three straps of its supply,
+       and keeps the 1.0 um spacing of wide M9 to an abutted neighbor's
+       straps
 
 Every M8 strap is centred on an M6 track. Stacks from the spine's M5 straps to
 M8 have two rows of cuts and those into the tiles three, so that over the
