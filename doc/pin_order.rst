@@ -897,9 +897,9 @@ Pin      Use     Layer  Shapes
 ``VDD``  power   M1     696
 ``VDD``  power   M2     696
 ``VDD``  power   M8     56
-``VDD``  power   M9     64
+``VDD``  power   M9     63
 ``VSS``  ground  M1     698
 ``VSS``  ground  M2     698
 ``VSS``  ground  M8     52
-``VSS``  ground  M9     64
+``VSS``  ground  M9     63
 =======  ======  =====  ======

@@ -92,3 +92,30 @@ what was run, what failed and what changed next.
      - 4
      - 0
      - 3,085
+   * - `09_engine_route_overflow <09_engine_route_overflow.rst>`_
+     - dcn_engine
+     - global route, trials
+     - not compared
+     - not compared
+     - not compared
+     - 0 to 192 over the trials; 4 kept
+     - not run
+     - 3,085
+   * - `10_closure <10_closure.rst>`_
+     - both
+     - flat timing, DRC draws, path classes
+     - +43.0 (flat)
+     - 0
+     - +12.0 (flat, FF)
+     - 4
+     - 0 on 292 windows
+     - 3,085
+   * - `11_release_1_0 <11_release_1_0.rst>`_
+     - both
+     - sign-off, SIGNOFF PASS at both levels
+     - +54.4 tile, +73.8 engine
+     - 0
+     - +11.9 tile, +18.0 engine (FF)
+     - 4
+     - 0
+     - 2,259 tile, 3,085 engine
