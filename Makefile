@@ -96,7 +96,7 @@ $(TILE_BUILD)/5_global_place.odb: export CHAIN_REPORT := $(TILE_BUILD)/scan_chai
 $(TILE_BUILD)/5_global_place.odb: $(TILE_BUILD)/5_global_place.stamp
 	$(call layout,flow/tile/global_place.tcl,$(TILE_BUILD)/5_global_place.log)
 
-$(TILE_BUILD)/6_place.stamp: $(TILE_BUILD)/5_global_place.odb flow/tile/place.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
+$(TILE_BUILD)/6_place.stamp: $(TILE_BUILD)/5_global_place.odb flow/tile/place.tcl flow/common/spares.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(THREADS))
 
 $(TILE_BUILD)/6_place.odb: export IN_DB := $(TILE_BUILD)/5_global_place.odb

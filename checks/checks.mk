@@ -7,7 +7,7 @@ CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 # every cell by its R twin, which has the same function
 cell_copy = sed -E 's/(_ASAP7_75t_)S?L\b/\1R/' $(1) > $(2)
 
-scan_flops = $$(grep -c '^ *SDFH' $(1))
+scan_flops = $$(grep -E '^ *SDFH' $(1) | grep -vc ' spare_')
 
 # $(call changed,ORIGINAL,COPY) makes sure that a fault went in
 changed = if cmp -s $(1) $(2); then echo "$(2): the fault was not applied"; exit 1; fi

@@ -375,6 +375,23 @@ foreach blockage [$block getBlockages] {
   lappend keep_outs [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Spare groups along the middle rows of the spine, about 30 um apart so that every
+# register has one within 20 um: one in the gap west of the centre, one in the last east
+# gap, the others where the first placements left the rows least full, clear of the
+# collector slots of the second west column and of the weight pins above the second east
+# column. They are fixed before global placement, which places the logic around them.
+source flow/common/spares.tcl
+set group_width [expr {round(3.3 * $dbu)}]
+set group_bottom [lindex $spine_rows [expr {[llength $spine_rows] / 2 - 2}] 0]
+set index 0
+foreach centre {16 46 68 92 116 146 166 192 220 246 280 312 346 376} {
+  set left [expr {round($centre * $dbu) - $group_width / 2}]
+  add_spare_group $block $index $left $group_bottom 2 $group_width
+  incr index
+}
+fix_spares $block
+hold_spares
+
 # Every port but the clock gets the smallest buffer, which the repairs are
 # barred from, so it is let in for this step alone. The buffers go in ahead of
 # global placement, which places them with the rest.
@@ -456,6 +473,7 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 puts "input port buffers: [llength $held_buffers] put in by hand"
+
 
 estimate_parasitics -placement
 repair_design

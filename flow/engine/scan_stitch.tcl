@@ -36,7 +36,7 @@ set divided_clock [[[$block findInst u_axi_clock_gate.u_cell] findITerm GCLK] ge
 set register_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set entry [list {*}[flop_location $inst] $inst]
