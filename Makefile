@@ -152,6 +152,7 @@ include flow/engine_abstract.mk
 include checks/models.mk
 include checks/array.mk
 include flow/handoff.mk
+include checks/spare.mk
 
 # continuous integration: the sign-off command's source checks at both levels, the tile
 # through global placement with its equivalence proof, and the project's floorplan check
@@ -159,7 +160,7 @@ include flow/handoff.mk
 SIGNOFF_CORES := 6
 
 test: lock-check docs-check function-check ci-tile early-check floorplan-check floorplan-check-fault \
-    scan-shift-tile scan-shift-tile-fault reset-x reset-x-fault vt-share-tile vt-share-tile-fault
+    scan-shift-tile scan-shift-tile-fault reset-x reset-x-fault vt-share-tile vt-share-tile-fault spare-check-cases
 
 lock-check:
 	signoff lock
@@ -200,7 +201,7 @@ floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
 .PHONY: signoff
 SIGNOFF_STEPS := tile-gds tile-abstract engine-gds engine-abstract
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
-    flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault handoff
+    flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault spare-check spare-check-fault handoff
 
 signoff:
 	$(MAKE) $(SIGNOFF_STEPS)

@@ -28,6 +28,9 @@ Hand-off views of mac_tile and dcn_engine, one folder for each level:
   LEVEL_ss.spef, _tt, _ff parasitics of the routed layout
   LEVEL_func.sdc, _shift  constraints of each mode, with the files that they source in place
 
+  spares_LEVEL.csv        every spare cell of the level: group, instance, cell and place,
+                          written by checks/spare/spares.py table from the final layout
+
 Both netlists are written from the routed database. The kit's extraction has one corner, so
 the three SPEF files of a level are copies of the one file that the flow extracts.
 
@@ -46,4 +49,5 @@ handoff: tile-gds tile-abstract engine-gds $(ENGINE_ABSTRACT_TARGET)
 	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_BUILD)/README.txt
 	python3 checks/array/pin_order.py $(ENGINE_LEF) --out $(HANDOFF_PIN_ORDER)
 	python3 -m docutils --halt=warning $(HANDOFF_PIN_ORDER) /dev/null
+	$(MAKE) spare-table
 	cd $(HANDOFF_BUILD) && find . -type f -printf '%12s  %P\n' | sort -k 2
