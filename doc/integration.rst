@@ -314,6 +314,45 @@ clock rate. The NPU may concatenate the chains of the four engines. In
 functional operation ``test_mode``, ``scan_en`` and every ``scan_in`` bit are
 tied to 0.
 
+Spare cells
+===========
+
+Each tile holds 16 groups of spare cells and the top 14, in all 270 groups
+and 3,799 cells, placed and fixed in both layouts. The specification gives
+their contents and the rule that every register has a group within 20 um.
+The hand-off folder lists every spare instance with its cell and place, in
+``spares_mac_tile.csv`` and ``spares_dcn_engine.csv``, written from the final
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Where
+   * - ``mac_tile``
+     - 16
+     - 216
+     - 23.3 um2
+     - 4 by 4 grid over the core
+   * - ``dcn_engine``, top only
+     - 14
+     - 343
+     - 37.8 um2
+     - middle rows of the spine, about 30 um apart
+
+A metal-only fix takes the group nearest to the logic that it changes. Each
+gate that it uses is taken off the group's tie net at the pins that the fix
+drives, and those pins and its output are wired to the fix's nets. The pins
+that the fix does not drive stay tied low. A spare flop's clock pin is moved
+to the clock net of the nearest register. Its scan input and scan enable
+stay tied, so the flop is outside every chain and the chain lengths and
+the test program do not change. The fix is a script on the routed database,
+with an incremental global route and detailed routing of the changed nets
+only, and new views and a sign-off run with the base layers held unchanged.
+
 What the NPU guarantees
 =======================
 

@@ -1252,6 +1252,67 @@ a 40 um array of 16 um bumps centred on the engine, with VDD and VSS
 alternating along rows and columns. Each bump feeds the M9 straps of its
 supply that lie under it. The NPU must feed the engine at least this well.
 
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a logic fix after the base
+layers are made needs new metal and vias only. A group holds the gates that
+such fixes take in this design. Two-input NAND and NOR gates add, drop or
+invert a term of a select or a handshake. Inverters fix a polarity. An AOI21
+and an OAI21 add a gated term to an enable. An AO22 serves as a two-to-one
+select, because the library has no multiplexer cell, with one of the group's
+inverters on its select. A buffer restores a slope or splits a load. The scan
+flop (SDFHx1, the flop that both levels use) adds a pipeline or state bit, and
+the clock gate (ICGx1, in even groups) gates a register that a fix adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Tile group
+     - Engine group
+   * - NAND2x1, NOR2x1, INVx1
+     - 2 each
+     - 4 each
+   * - AOI21x1, OAI21x1, AO22x1, BUFx2, SDFHx1
+     - 1 each
+     - 2 each
+   * - ICGx1
+     - 1 in even groups
+     - 1 in even groups
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - 1 each
+   * - Groups
+     - 16, on a 4 by 4 grid over the core
+     - 14, along the middle rows of the spine
+   * - Area of all groups
+     - 23.3 um2
+     - 37.8 um2
+
+The spares take about 1% of each level's cell area. That is enough for a fix of
+a few gates next to any register and for several fixes in one region, and it
+keeps the tile close to its utilization target. Every register of a level has
+a group within 20 um of it, measured between the register's centre and the
+mean of the group's cell centres, so that a fix's new wires are no longer
+than the level's local nets and need no repeaters. In the engine the groups
+stand about 30 um apart along the spine, one in the gap west of the centre
+and one in the last east gap. The others are where the rows are least full,
+clear of the collector slots of the second west column and of the weight
+pins above the second east column, where the spine's tracks are most used.
+
+Every input of a group, clock and scan pins included, is tied low by the
+group's TIELOx1, whose net carries no other load. The TIEHIx1 gives a fix a
+constant 1. Every output is open, and the flops are in no scan chain and on no
+clock net. Instances are named ``spare_GG_ROLE_N``, with the group number GG
+from 00, for example ``spare_03_nand2_1``.
+
+The flow puts the tile's groups in after global placement and the engine's
+before it, sets every spare cell and tie net dont-touch, so that no repair,
+resizing or buffering step changes them, and fixes the cells once they are
+legal, so that later legalization moves none of them. The scan stitching
+leaves them out.
+
 Clock tree
 ==========
 
