@@ -14,6 +14,9 @@ count_cells = gatesyn counts $(addprefix --lib ,$(LIBERTY_FILES)) --top $(1) -o 
 # the router's own settings and options, which the engine's stages source
 export LAYOUT_HOOKS := tools/layout.tcl
 
+# the router's own settings for the timing views
+export VIEW_HOOKS := tools/views.tcl
+
 # $(call layout,SCRIPT,LOG)
 layout = laypnr -threads $(THREADS) -exit -no_splash $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; tools/check_log.sh $(2)
 
