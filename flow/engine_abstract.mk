@@ -27,7 +27,7 @@ $(ENGINE_ABSTRACT_LEF): $(ENGINE_ABSTRACT_LEF).stamp
 	    $(call layout,$(ENGINE_ABSTRACT_SCRIPT),$(ENGINE_BUILD)/$(ENGINE).lef.log)
 
 $(addsuffix .stamp,$(ENGINE_ABSTRACT_LIBS)): $(ENGINE_BUILD)/$(ENGINE)_%.lib.stamp: \
-    $(ENGINE_ABSTRACT_INPUTS) $(ENGINE_ABSTRACT_SPEF) $(ENGINE_FUNC_CONSTRAINTS) $(call engine_tile_lib,%) FORCE
+    $(ENGINE_ABSTRACT_INPUTS) $(ENGINE_ABSTRACT_SPEF) $(ENGINE_FUNC_CONSTRAINTS) $(VIEW_HOOKS) $(call engine_tile_lib,%) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(call engine_settings,LAYOUT_VERSION THREADS PLATFORM_DIR CELL_LEF_FILES) \
 	    $(call corner_liberty,$*))
 

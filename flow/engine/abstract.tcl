@@ -6,6 +6,7 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
 }
 
 if {[info exists ::env(ABSTRACT_LIB)]} {
+  source $::env(VIEW_HOOKS)
   source flow/common/view_sdc.tcl
   write_view_sdc $::env(ENGINE_SDC) $::env(ABSTRACT_SDC)
 
