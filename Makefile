@@ -151,6 +151,7 @@ include checks/timing.mk
 include flow/engine_abstract.mk
 include checks/models.mk
 include checks/array.mk
+include checks/drc.mk
 include flow/handoff.mk
 include checks/spare.mk
 

@@ -1,0 +1,46 @@
+.PHONY: drc-coverage-tile drc-coverage-engine drc-coverage-fault
+
+# the windows that sign-off runs with --only drc have checked, from their run folders
+DRC_COVERAGE_BUILD := build/drc_coverage
+DRC_TILE_RUNS ?=
+DRC_ENGINE_RUNS ?=
+DRC_TILE_DEF ?= $(TILE_BUILD)/9_final.def
+DRC_TILE_GDS ?= $(TILE_BUILD)/$(TILE).gds
+DRC_ENGINE_DEF ?= $(ENGINE_RESULTS)/9_final.def
+DRC_ENGINE_GDS ?= $(ENGINE_BUILD)/$(ENGINE).gds
+
+drc_runs_given = test -n "$(strip $(1))" || { echo "$(2) names no run folder"; exit 1; }
+
+DRC_COVERAGE_TILE = python3 checks/drc/coverage.py tile --def $(DRC_TILE_DEF) $(addprefix --gds ,$(DRC_TILE_GDS))
+
+drc-coverage-tile:
+	@$(call drc_runs_given,$(DRC_TILE_RUNS),DRC_TILE_RUNS)
+	$(DRC_COVERAGE_TILE) --out $(DRC_COVERAGE_BUILD)/mac_tile.txt $(DRC_TILE_RUNS)
+
+# the engine's report is long, so only its tables are printed
+DRC_ENGINE_REPORT := $(DRC_COVERAGE_BUILD)/dcn_engine.txt
+
+drc-coverage-engine:
+	@$(call drc_runs_given,$(DRC_ENGINE_RUNS),DRC_ENGINE_RUNS)
+	rm -f $(DRC_ENGINE_REPORT)
+	python3 checks/drc/coverage.py engine --def $(DRC_ENGINE_DEF) $(addprefix --gds ,$(DRC_ENGINE_GDS)) \
+	    $(addprefix --lef ,$(CELL_LEF_FILES) $(TILE_LEF)) --out $(DRC_ENGINE_REPORT) $(DRC_ENGINE_RUNS) > /dev/null; \
+	    status=$$?; sed -n '/^run /,/^covered /p;/^region /,/^total /p;/^windows with/p;/^fault: /p;/^drc coverage: PASS/p;/^drc coverage: FAIL$$/p' \
+	    $(DRC_ENGINE_REPORT) 2> /dev/null; exit $$status
+
+# the check must fail on the first tile run with its first clip taken away; the clips are
+# linked, not copied, and the run is read intact first so that the clip is the only change
+DRC_FAULT_RUN := $(DRC_COVERAGE_BUILD)/clip_missing
+
+drc-coverage-fault:
+	@$(call drc_runs_given,$(DRC_TILE_RUNS),DRC_TILE_RUNS)
+	$(DRC_COVERAGE_TILE) $(firstword $(DRC_TILE_RUNS)) > /dev/null
+	rm -rf $(DRC_FAULT_RUN) && mkdir -p $(DRC_FAULT_RUN)/drc
+	cp $(firstword $(DRC_TILE_RUNS))/report.json $(DRC_FAULT_RUN)/
+	for file in $(abspath $(firstword $(DRC_TILE_RUNS)))/drc/window*; do ln -s $$file $(DRC_FAULT_RUN)/drc/ || exit 1; done
+	rm $(DRC_FAULT_RUN)/drc/window0.gds
+	if $(DRC_COVERAGE_TILE) $(DRC_FAULT_RUN) > $(DRC_FAULT_RUN).log 2>&1; then \
+	    cat $(DRC_FAULT_RUN).log; echo "the coverage check passed a run with a clip missing"; exit 1; fi
+	cat $(DRC_FAULT_RUN).log
+	grep -qE '^drc coverage: FAIL: .*: [0-9]+ clips placed, the run says it checked [0-9]+ windows$$' $(DRC_FAULT_RUN).log || \
+	    { echo "failed, but not on the missing clip"; exit 1; }
