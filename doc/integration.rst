@@ -421,8 +421,10 @@ routed engine, with the tiles' views, at SS and FF in both modes.
 ``make model-check`` compares each Liberty view with timing of the routed
 engine at the same corner, at two characterization points (clock slew, data
 slew and outside load of 0 ps, 20 ps and 10 fF, and of 80 ps, 80 ps and
-40 fF). Every port figure and the clock latency at the 779 port registers
-must agree within 10 ps, and they do at every corner.
+40 fF). Every port figure and the clock latency at the 778 port registers
+must agree within 10 ps, and they do at every corner. The views are written
+with the inputs of a gate that share a net timed one at a time, as the
+sign-off timer times them.
 
 .. list-table:: Model check
    :header-rows: 1
@@ -433,16 +435,16 @@ must agree within 10 ps, and they do at every corner.
      - Figure
      - Worst clock latency difference
    * - SS
-     - 9.7 ps
-     - setup of ``psum_ready``, fall
+     - 1.2 ps
+     - late output of ``chain_hold_out``, rise
      - -0.3 ps
    * - TT
-     - 7.7 ps
-     - setup of ``rst_n``, fall
+     - 1.2 ps
+     - late output of ``axi_rdata[12]``, rise
      - -0.3 ps
    * - FF
-     - 6.4 ps
-     - setup of ``rst_n``, fall
+     - 0.8 ps
+     - late output of ``axi_awready``, fall
      - -0.2 ps
 
 What was not checked
