@@ -1,29 +1,29 @@
 name,figure,value
 dcn_engine,bench_cycles,1416
 dcn_engine,bench_cycles_per_pixel_tap,16
-dcn_engine,cell_area_um2,3084.87
+dcn_engine,cell_area_um2,3120.11
 dcn_engine,core_area_um2,73895.4
 dcn_engine,die_area_um2,75381.8
 dcn_engine,excepted_endpoints,0
 dcn_engine,exceptions,3
-dcn_engine,hold_slack_ns,0.018033
+dcn_engine,hold_slack_ns,0.020386
 dcn_engine,period_ns,1
-dcn_engine,power_mw,111.123
-dcn_engine,setup_slack_ns,0.073807
-dcn_engine,synth_cells,16261
+dcn_engine,power_mw,111.36
+dcn_engine,setup_slack_ns,0.047937
+dcn_engine,synth_cells,16206
 dcn_engine,timed_endpoints,26487
-dcn_engine,wire_length_um,330202
+dcn_engine,wire_length_um,328386
 mac_tile,bench_cycles,1416
 mac_tile,bench_cycles_per_pixel_tap,16
-mac_tile,cell_area_um2,2259.29
+mac_tile,cell_area_um2,2278.58
 mac_tile,core_area_um2,3681.33
 mac_tile,die_area_um2,3964.07
 mac_tile,excepted_endpoints,0
 mac_tile,exceptions,1
-mac_tile,hold_slack_ns,0.011943
+mac_tile,hold_slack_ns,0.011589
 mac_tile,period_ns,1
-mac_tile,power_mw,6.25827
-mac_tile,setup_slack_ns,0.054422
+mac_tile,power_mw,6.28778
+mac_tile,setup_slack_ns,0.042703
 mac_tile,synth_cells,11691
 mac_tile,timed_endpoints,15405
-mac_tile,wire_length_um,64874.9
+mac_tile,wire_length_um,64916.9
