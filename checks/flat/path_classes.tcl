@@ -96,10 +96,12 @@ set starts [dict create]
 set ends [dict create]
 set scan_ends [dict create]
 foreach pin [all_registers -clock_pins] {
+    if {[is_spare [get_full_name $pin]]} continue
     dict lappend starts [part_of [get_full_name $pin]] $pin
 }
 foreach pin [all_registers -data_pins] {
     set name [get_full_name $pin]
+    if {[is_spare $name]} continue
     if {[regexp {/(SI|SE)$} $name]} {
         dict lappend scan_ends [part_of $name] $pin
     } else {

@@ -70,10 +70,20 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# early and late clock arrival at every flop, clock gates left out
+# spare flops have their clock pin tied low, so they are counted apart from the timed flops
+proc is_spare {pin} {
+    regexp {(^|/)spare_[^/]+/[^/]+$} $pin
+}
+
+# early and late clock arrival at every flop, clock gates and spares left out
 proc flop_arrivals {} {
     set found [dict create]
+    set spares 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[is_spare [get_full_name $pin]]} {
+            incr spares
+            continue
+        }
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {![string is double -strict $early] || ![string is double -strict $late]} {
@@ -82,6 +92,7 @@ proc flop_arrivals {} {
         dict set found [get_full_name $pin] [list $early $late]
     }
     if {![dict size $found]} { flat_fail "no flops found" }
+    puts "flops: [dict size $found] timed, $spares spare flops left out"
     return $found
 }
 
@@ -100,6 +111,7 @@ set own [dict create]
 set every [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
+    if {[is_spare $name]} continue
     set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
     foreach clock [get_property $pin clocks] {
         dict set every [get_name $clock] $name $time
