@@ -106,7 +106,7 @@ Clock
 the engine's own tree takes it to the spine centre and along the spine. The
 Liberty views give the insertion of that tree as the two clock tree path
 arcs of ``clk``. They hold the mean arrival of a rising edge at the engine's
-779 port registers, early and late, against the slew at the pin. The NPU's
+778 port registers, early and late, against the slew at the pin. The NPU's
 clock tree builder reads them as the engine's insertion delay, so that the
 NPU's registers at the engine's ports are clocked together with the engine's
 port registers.
@@ -121,25 +121,25 @@ port registers.
      - Early, 80 ps slew
      - Late, 80 ps slew
    * - SS
-     - 302.3 ps
-     - 314.6 ps
-     - 320.5 ps
-     - 332.6 ps
+     - 299.0 ps
+     - 312.0 ps
+     - 317.2 ps
+     - 330.0 ps
    * - TT
-     - 227.3 ps
-     - 236.4 ps
-     - 241.0 ps
-     - 249.8 ps
+     - 225.2 ps
+     - 234.6 ps
+     - 238.9 ps
+     - 248.0 ps
    * - FF
-     - 184.3 ps
-     - 191.2 ps
-     - 194.4 ps
-     - 201.1 ps
+     - 183.4 ps
+     - 190.6 ps
+     - 193.5 ps
+     - 200.4 ps
 
 All four engines take ``clk`` from one NPU clock net, balanced so that it
 reaches every engine's ``clk`` pin at the same time. The chain port
-registers of one engine lie within 60 ps of each other (11.3 ps at SS and
-11.0 ps at FF in the routed engine). The engines are identical, so with
+registers of one engine lie within 60 ps of each other (4.2 ps at SS and
+7.0 ps at FF in the routed engine). The engines are identical, so with
 their ``clk`` pins reached together the chain registers of two neighbors
 share that window, and the clocks at the two ends of a chain crossing differ
 by at most 60 ps. The NPU must not add skew between neighbors.
@@ -178,25 +178,25 @@ between neighbors comes off the slacks below, the hold slack at FF first.
      - Worst hold
    * - func, SS
      - 73 of 73
-     - +345.7 ps
-     - +208.8 ps
+     - +245.9 ps
+     - +232.8 ps
    * - func, FF
      - 73 of 73
-     - +655.8 ps
-     - +81.0 ps
+     - +605.7 ps
+     - +94.5 ps
    * - shift, SS
      - 73 of 73
-     - +9,345.7 ps
-     - +208.8 ps
+     - +9,245.9 ps
+     - +232.8 ps
    * - shift, FF
      - 73 of 73
-     - +9,655.8 ps
-     - +81.0 ps
+     - +9,605.7 ps
+     - +94.5 ps
 
 In every session the worst setup path is on the hold chain, from
 ``u_hold.hold_out_q`` of the east engine to ``u_hold.hold_in_q`` of the west
-engine, and the worst hold path is on chain bit 11, from
-``u_spine.out_data_q[11]`` of the west engine to ``u_spine.chain_in_q[11]``
+engine. The worst hold path is on chain bit 21 at FF (bit 17 at SS), from
+``u_spine.out_data_q[21]`` of the west engine to ``u_spine.chain_in_q[21]``
 of the east engine. None of the 73 pin pairs differs in layer, offset, width
 or depth.
 

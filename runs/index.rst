@@ -119,3 +119,12 @@ what was run, what failed and what changed next.
      - 4
      - 0
      - 2,259 tile, 3,085 engine
+   * - `12_release_1_1 <12_release_1_1.rst>`_
+     - both
+     - sign-off under the release bars, SIGNOFF PASS at both levels, spare cells
+     - +42.7 tile, +47.9 engine
+     - 0
+     - +11.6 tile, +20.4 engine (FF)
+     - 3
+     - 0; tile 45 of 45 windows, engine 510 of 800
+     - 2,279 tile, 3,120 engine
