@@ -113,6 +113,7 @@ module dcn_engine (
   wire [10:0] active_channels;
   wire        config_loaded;
   wire        core_apply_toggle;
+  wire        core_apply_toggle_next;
   wire [2:0]  status_sticky;
   wire        builder_idle;
   wire [15:0] tile_frame_error;
@@ -138,6 +139,7 @@ module dcn_engine (
     .axi_rready        (axi_rready),
     .axi_rdata         (axi_rdata),
     .core_apply_toggle (core_apply_toggle),
+    .core_apply_toggle_next (core_apply_toggle_next),
     .active_head       (active_head),
     .active_height     (active_height),
     .active_width      (active_width),
@@ -178,6 +180,7 @@ module dcn_engine (
     .active_channels       (active_channels),
     .config_loaded         (config_loaded),
     .core_apply_toggle     (core_apply_toggle),
+    .core_apply_toggle_next (core_apply_toggle_next),
     .status_sticky         (status_sticky)
   );
 

@@ -21,6 +21,7 @@ module engine_control (
   output wire [10:0] active_channels,
   output wire        config_loaded,
   output wire        core_apply_toggle,
+  output wire        core_apply_toggle_next,
   output wire [2:0]  status_sticky
 );
 
@@ -72,6 +73,7 @@ module engine_control (
   assign active_channels = channels_q;
   assign config_loaded = loaded_q;
   assign core_apply_toggle = toggle_q;
+  assign core_apply_toggle_next = core_reset_n & (load ? apply_toggle : toggle_q);
   assign status_sticky = sticky_q;
 
 endmodule

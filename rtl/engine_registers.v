@@ -19,6 +19,7 @@ module engine_registers (
   output wire [31:0] axi_rdata,
 
   input  wire        core_apply_toggle,
+  input  wire        core_apply_toggle_next,
   input  wire        active_head,
   input  wire [11:0] active_height,
   input  wire [11:0] active_width,
@@ -45,7 +46,7 @@ module engine_registers (
   localparam [3:0] WORD_ACTIVE_CONTROL  = 4'h5;
   localparam [3:0] WORD_ACTIVE_SHAPE    = 4'h6;
   localparam [3:0] WORD_ACTIVE_CHANNELS = 4'h7;
-  localparam [31:0] IDENTIFIER          = 32'h44434E01;
+  localparam [31:0] IDENTIFIER          = 32'h44434E02;
 
   // write address
   wire       write_address_port_valid;
@@ -148,15 +149,15 @@ module engine_registers (
   wire write_status = write_now & (write_word == WORD_STATUS);
   wire apply_pending = apply_toggle_q ^ core_apply_toggle;
 
-  // a register-block reset copies the core's toggle, which cancels a pending apply
-  // and leaves the configuration copy alone
+  // a register-block reset takes the value that the core's toggle takes at the same
+  // edge, so that a load served at that edge is not repeated from the reset shadows
   always @(posedge axi_clk) begin
     if (!register_reset_n) begin
       head_q <= 1'b0;
       height_q <= 12'd0;
       width_q <= 12'd0;
       channels_q <= 11'd16;
-      apply_toggle_q <= core_apply_toggle;
+      apply_toggle_q <= core_apply_toggle_next;
       status_clear_q <= 3'b000;
       bvalid_q <= 1'b0;
     end else begin
