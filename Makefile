@@ -154,6 +154,7 @@ include checks/array.mk
 include checks/drc.mk
 include flow/handoff.mk
 include checks/spare.mk
+include checks/erratum.mk
 
 # continuous integration: the sign-off command's source checks at both levels, the tile
 # through global placement with its equivalence proof, and the project's floorplan check
@@ -161,7 +162,8 @@ include checks/spare.mk
 SIGNOFF_CORES := 6
 
 test: lock-check docs-check function-check ci-tile early-check floorplan-check floorplan-check-fault \
-    scan-shift-tile scan-shift-tile-fault reset-x reset-x-fault vt-share-tile vt-share-tile-fault spare-check-cases
+    scan-shift-tile scan-shift-tile-fault reset-x reset-x-fault vt-share-tile vt-share-tile-fault spare-check-cases \
+    erratum-test erratum-test-fault
 
 lock-check:
 	signoff lock

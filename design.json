@@ -62,7 +62,8 @@
       "+test=resets +seed=11",
       "+test=registers +seed=13",
       "+test=weight_banks +seed=17",
-      "+test=follower_reset +seed=19"
+      "+test=follower_reset +seed=19",
+      "+test=register_reset_apply +seed=23"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,7 @@ changed = if cmp -s $(1) $(2); then echo "$(2): the fault was not applied"; exit
 
 # a run passes with its bench's pass line, and a fault run must fail with the given line
 check_simulator = $(if $(value simulate),,$(error simulate is not defined, see tools/tools.mk))
-bench_lines = grep -E '^(scan shift|reset x):' $(1) || tail -20 $(1)
+bench_lines = grep -E '^(scan shift|reset x|register reset apply):' $(1) || tail -20 $(1)
 
 # $(call check_passes,TOP,FILES,LOG)
 check_passes = $(check_simulator) $(call simulate,$(1),$(2),$(3)) || { $(call bench_lines,$(3)); exit 1; }; \

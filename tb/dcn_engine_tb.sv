@@ -20,7 +20,7 @@ module dcn_engine_tb;
   localparam logic [5:0] ADDR_ACTIVE_CONTROL = 6'h14;
   localparam logic [5:0] ADDR_ACTIVE_SHAPE = 6'h18;
   localparam logic [5:0] ADDR_ACTIVE_CHANNELS = 6'h1C;
-  localparam logic [31:0] ID_VALUE = 32'h44434E01;
+  localparam logic [31:0] ID_VALUE = 32'h44434E02;
   localparam logic [31:0] SHAPE_MASK = 32'h0FFF0FFF;
   localparam int FRAME_ERROR = 0;
   localparam int WEIGHT_INCOMPLETE = 1;
@@ -173,6 +173,8 @@ module dcn_engine_tb;
     end else begin
       $display("%0d errors in test %s", errors, test_name);
       $display("BENCH FAIL");
+      // the make checks read the exit status
+      $fatal(1);
     end
     $finish;
   endtask
@@ -517,6 +519,7 @@ module dcn_engine_tb;
   int weight_block = '0;
   int psum_block = '0;
   int hold_in_left = '0;
+  int grsp_pause_tap = -1;
   bit chain_garbage = '0;
   bit stall_at_group_change = '0;
   bit chain_respect_hold = '0;
@@ -534,6 +537,7 @@ module dcn_engine_tb;
   bit grsp_holding = '0;
   int grsp_tap = '0;
   int grsp_beat = '0;
+  int grsp_taken_cycle = '0;
   bit weight_holding = '0;
   int weight_last_cycle = '0;
   int cout_tap = '0;
@@ -575,6 +579,9 @@ module dcn_engine_tb;
   int both_low_edges = '0;
   bit phase_before = '0;
   int reg_reset_phase = -1;
+  // a cycle here names the clk edge that ends it, as for grsp_taken_cycle and core_release_cycle
+  int reg_low_cycle = '0;
+  int reg_first_axi_cycle = '0;
 
   // reset windows, counted in clk edges from edge 1, the first edge that samples the pin low
   bit core_sampled_low = '0;
@@ -721,6 +728,8 @@ module dcn_engine_tb;
     if (reg_reset_pending) begin
       if (reg_rst_n && (reg_reset_phase < 0 || axi_clk_phase === reg_reset_phase[0])) begin
         reg_rst_n = 1'b0;
+        reg_low_cycle = cycle;
+        reg_first_axi_cycle = axi_clk_phase === 1'b1 ? cycle : cycle + 1;
         reg_first_axi = 0;
         reg_open_axi = 0;
         reg_new_aw = 1'b0;
@@ -1124,7 +1133,8 @@ module dcn_engine_tb;
       return;
     end
     if (!grsp_holding) begin
-      if (grsp_tap < greq_next && cycle >= greq_cycle[grsp_tap] + grsp_latency && grsp_block == 0 && !chance(grsp_gap)) begin
+      if (grsp_tap < greq_next && cycle >= greq_cycle[grsp_tap] + grsp_latency && grsp_block == 0 && !chance(grsp_gap)
+          && !(grsp_tap == grsp_pause_tap && grsp_beat == tap_k[grsp_tap] - 1)) begin
         gather_rsp_data = tap_neighbors[grsp_tap * 16 + grsp_beat];
         gather_rsp_valid = 1'b1;
         grsp_holding = 1'b1;
@@ -1134,6 +1144,7 @@ module dcn_engine_tb;
       end
     end
     if (grsp_holding && gather_rsp_ready === 1'b1) begin
+      grsp_taken_cycle = cycle;
       grsp_holding = 1'b0;
       grsp_beat++;
       if (grsp_beat == tap_k[grsp_tap]) begin
@@ -2451,6 +2462,257 @@ module dcn_engine_tb;
     check_status(3'b000, "follower after reset");
   endtask
 
+  // register-block reset against the loads of the configuration copy
+  localparam int OUTCOME_KEPT = 0;
+  localparam int OUTCOME_NEW = 1;
+  localparam int OUTCOME_RESET = 2;
+  localparam int OUTCOME_OTHER = 3;
+  localparam int RESET_OFFSETS = 9;
+  localparam logic [95:0] RESET_CONFIG = {32'd0, 32'd0, 32'd16};
+
+  // ACTIVE_CONTROL, ACTIVE_SHAPE and ACTIVE_CHANNELS as they read
+  function automatic logic [95:0] config_words(bit head, int height, int width, int channels);
+    return {31'd0, head, 4'd0, 12'(width), 4'd0, 12'(height), 21'd0, 11'(channels)};
+  endfunction
+
+  function automatic string config_text(logic [95:0] words);
+    return $sformatf("HEAD %0d HEIGHT %0d WIDTH %0d CHANNELS %0d", words[64], words[43:32], words[59:48], words[10:0]);
+  endfunction
+
+  function automatic string outcome_text(int outcome);
+    case (outcome)
+      OUTCOME_KEPT: return "copy unchanged";
+      OUTCOME_NEW: return "new shadows";
+      OUTCOME_RESET: return "reset values of the shadows";
+      default: return "neither";
+    endcase
+  endfunction
+
+  task automatic set_configuration(logic [95:0] words);
+    configure(words[64], int'(words[43:32]), int'(words[59:48]), int'(words[10:0]));
+  endtask
+
+  task automatic write_shadows(logic [95:0] words, bit apply);
+    axi_write(ADDR_CONTROL, {31'd0, words[64]});
+    axi_write(ADDR_SHAPE, words[63:32]);
+    axi_write(ADDR_CHANNELS, words[31:0]);
+    if (apply)
+      axi_write(ADDR_CONTROL, {30'd0, 1'b1, words[64]});
+  endtask
+
+  // after the register-block reset the shadows hold their reset values, the copy is loaded,
+  // no apply is pending, and ACTIVE is either the copy from before or the new shadows
+  task automatic check_after_reset(string where, logic [95:0] kept, logic [95:0] shadows, bit keep_allowed,
+                                   output int outcome, output logic [95:0] active);
+    logic [31:0] value;
+    logic [31:0] status;
+    expect_read(ADDR_CONTROL, 32'h3, 32'h0, {where, ": CONTROL after the register-block reset"});
+    expect_read(ADDR_SHAPE, SHAPE_MASK, 32'h0, {where, ": SHAPE after the register-block reset"});
+    expect_read(ADDR_CHANNELS, 32'h7FF, 32'd16, {where, ": CHANNELS after the register-block reset"});
+    axi_read(ADDR_ACTIVE_CONTROL, value);
+    active[95:64] = value & 32'h1;
+    axi_read(ADDR_ACTIVE_SHAPE, value);
+    active[63:32] = value & SHAPE_MASK;
+    axi_read(ADDR_ACTIVE_CHANNELS, value);
+    active[31:0] = value & 32'h7FF;
+    axi_read(ADDR_STATUS, status);
+    if (status[CONFIG_LOADED] !== 1'b1 || status[APPLY_PENDING] !== 1'b0 || status[BUSY] !== 1'b0)
+      fail($sformatf("%s: STATUS reads %h, expected CONFIG_LOADED 1, APPLY_PENDING 0 and BUSY 0", where, status));
+    if (active === shadows)
+      outcome = OUTCOME_NEW;
+    else if (active === kept && keep_allowed)
+      outcome = OUTCOME_KEPT;
+    else if (active === RESET_CONFIG)
+      outcome = OUTCOME_RESET;
+    else
+      outcome = OUTCOME_OTHER;
+    if (outcome == OUTCOME_RESET)
+      fail($sformatf("%s: the reset values of the shadows reached ACTIVE (%s), expected %s%s", where, config_text(active),
+                     config_text(shadows), keep_allowed ? {" or ", config_text(kept)} : ""));
+    else if (outcome == OUTCOME_OTHER)
+      fail($sformatf("%s: ACTIVE reads %s, expected %s%s", where, config_text(active), config_text(shadows),
+                     keep_allowed ? {" or ", config_text(kept)} : ""));
+  endtask
+
+  task automatic check_head_works(string where, int set, int bank);
+    add_random_tap(0, bank, set);
+    add_random_tap(cfg_channels > 16 ? 1 : 0, bank, set);
+    wait_taps_done(4000, where);
+    check_status(3'b000, where);
+  endtask
+
+  task automatic test_register_reset_apply();
+    logic [95:0] configs [2];
+    logic [95:0] active;
+    int distance [2 * RESET_OFFSETS];
+    int loaded [2 * RESET_OFFSETS];
+    int now;
+    int set;
+    int bank;
+    int outcome;
+    int start;
+    int iterations;
+    int latest_keep;
+    int earliest_load;
+    int met;
+    int auto_iterations;
+    int auto_met;
+    bit toggle;
+    bit edge_met;
+    string where;
+
+    configs[0] = config_words(1'b1, 20, 24, 16);
+    configs[1] = config_words(1'b1, 13, 17, 20);
+    now = 0;
+    set_configuration(configs[now]);
+    // both apply toggles were 0 after the first resets, and this apply set them to 1
+    toggle = 1'b1;
+    set = 0;
+    bank = take_bank();
+    fill_weight_set(set);
+    queue_weight_set(set, bank);
+
+    // APPLY written while the head waits for the last gather beat of a pixel-tap, and reg_rst_n
+    // sampled low 0 to 8 cycles after that beat, with the beat at either divider phase
+    iterations = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < RESET_OFFSETS; offset++) begin
+        where = $sformatf("register reset apply: iteration %0d", iterations + 1);
+        add_random_tap(0, bank, set);
+        grsp_pause_tap = tap_total - 1;
+        start = cycle;
+        while (!(grsp_tap == grsp_pause_tap && grsp_beat == tap_k[grsp_tap] - 1)) begin
+          @(posedge clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("%s: the gather beats before the held one were never taken", where));
+            finish_bench();
+          end
+        end
+        write_shadows(configs[1 - now], 1'b1);
+        expect_read(ADDR_STATUS, 32'h300, 32'h300, {where, ": BUSY and APPLY_PENDING before the reset"});
+        while (phase_seen != phase[0])
+          @(posedge clk);
+        grsp_pause_tap = -1;
+        wait_cycles(offset);
+        reg_reset_length = 8;
+        reg_reset_phase = -1;
+        reg_reset_pending = 1'b1;
+        while (reg_reset_pending)
+          @(posedge clk);
+        wait_taps_done(4000, where);
+
+        distance[iterations] = reg_first_axi_cycle - grsp_taken_cycle;
+        check_after_reset(where, configs[now], configs[1 - now], 1'b1, outcome, active);
+        $display("%s: reg_rst_n sampled low at +%0d, first reset edge +%0d, from the last gather beat: ACTIVE %s, %s",
+                 where, reg_low_cycle - grsp_taken_cycle, distance[iterations], config_text(active), outcome_text(outcome));
+        loaded[iterations] = outcome != OUTCOME_KEPT;
+        iterations++;
+
+        // a load from the new shadows takes the core's toggle along; the head then works on that copy
+        if (outcome == OUTCOME_NEW) begin
+          now = 1 - now;
+          toggle = ~toggle;
+        end
+        if (outcome == OUTCOME_NEW || outcome == OUTCOME_KEPT) begin
+          cfg_height = int'(configs[now][43:32]);
+          cfg_width = int'(configs[now][59:48]);
+          cfg_channels = int'(configs[now][10:0]);
+          check_head_works(where, set, bank);
+        end else begin
+          if (active[64] !== 1'b1)
+            fail($sformatf("%s: the head has become a follower", where));
+          set_configuration(configs[now]);
+          toggle = ~toggle;
+        end
+      end
+    end
+
+    // every iteration that kept the copy must have its first reset edge before every one that loaded,
+    // and one cycle apart they pin the load edge, which the iterations at the later distance met
+    latest_keep = -100;
+    earliest_load = 100;
+    for (int i = 0; i < iterations; i++) begin
+      if (!loaded[i] && distance[i] > latest_keep)
+        latest_keep = distance[i];
+      if (loaded[i] && distance[i] < earliest_load)
+        earliest_load = distance[i];
+    end
+    met = 0;
+    for (int i = 0; i < iterations; i++)
+      if (loaded[i] && distance[i] == earliest_load)
+        met++;
+    if (earliest_load != latest_keep + 1)
+      fail($sformatf("register reset apply: the sweep does not pin the load edge (copy kept up to %0d cycles, loaded from %0d)",
+                     latest_keep, earliest_load));
+    else
+      $display("register reset apply: load edge +%0d from the last gather beat, met by %0d of %0d iterations",
+               earliest_load, met, iterations);
+
+    // the automatic load at edge r+3 of a core reset, with new shadows and the register block's
+    // toggle at 1; a first reset edge before r+3 would let that load take the reset values, so
+    // reg_rst_n is sampled low from r+2 only where r+2 is not an axi_clk edge
+    auto_iterations = 0;
+    auto_met = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 2; offset <= 4; offset++) begin
+        where = $sformatf("register reset apply: automatic load %0d", auto_iterations + 1);
+        if (!toggle) begin
+          set_configuration(configs[now]);
+          toggle = 1'b1;
+        end
+        write_shadows(configs[1 - now], 1'b0);
+        core_reset_length = 8;
+        core_reset_phase = phase;
+        core_reset_pending = 1'b1;
+        while (core_reset_pending)
+          @(posedge clk);
+        if (offset == 2 && phase_seen)
+          continue;
+        wait_cycles(offset - 1);
+        reg_reset_length = 8;
+        reg_reset_phase = -1;
+        reg_reset_pending = 1'b1;
+        while (reg_reset_pending)
+          @(posedge clk);
+
+        edge_met = reg_first_axi_cycle == core_release_cycle + 3;
+        check_after_reset(where, configs[now], configs[1 - now], 1'b0, outcome, active);
+        $display("%s: reg_rst_n sampled low at r+%0d, first reset edge r+%0d: ACTIVE %s, %s", where,
+                 reg_low_cycle - core_release_cycle, reg_first_axi_cycle - core_release_cycle, config_text(active),
+                 outcome_text(outcome));
+        auto_iterations++;
+        if (edge_met)
+          auto_met++;
+
+        // the core reset emptied both banks
+        bank = take_bank();
+        queue_weight_set(set, bank);
+        if (outcome == OUTCOME_NEW) begin
+          now = 1 - now;
+          cfg_height = int'(configs[now][43:32]);
+          cfg_width = int'(configs[now][59:48]);
+          cfg_channels = int'(configs[now][10:0]);
+          check_head_works(where, set, bank);
+        end else begin
+          if (active[64] !== 1'b1)
+            fail($sformatf("%s: the head has become a follower", where));
+          set_configuration(configs[now]);
+          toggle = 1'b1;
+          wait_weights_taken(2000);
+        end
+      end
+    end
+    if (auto_met == 0)
+      fail("register reset apply: no automatic load met the first register-block reset edge");
+    else
+      $display("register reset apply: %0d of %0d automatic loads met the first reset edge at r+3", auto_met, auto_iterations);
+    if (errors == 0)
+      $display("register reset apply: passed, %0d of %0d applies and %0d of %0d automatic loads served at the reset edge",
+               met, iterations, auto_met, auto_iterations);
+    else
+      $display("register reset apply: FAILED with %0d errors", errors);
+  endtask
+
   initial begin
     int unsigned seed;
     rst_n = 1'b0;
@@ -2540,6 +2802,7 @@ module dcn_engine_tb;
       "registers": test_registers();
       "weight_banks": test_weight_banks();
       "follower_reset": test_follower_reset();
+      "register_reset_apply": test_register_reset_apply();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (psum_beats_total == 0 && test_name != "registers")
