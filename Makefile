@@ -194,8 +194,8 @@ floorplan-check-fault: $(TILE_BUILD)/5_global_place.odb
 
 # the engine's placed floorplan
 .PHONY: floorplan-check-engine
-floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
-	python3 checks/floorplan.py engine $(ENGINE_RESULTS)/4_place.def --lef $(TILE_LEF) \
+floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
+	python3 checks/floorplan.py engine $(ENGINE_BASE_RESULTS)/4_place.def --lef $(TILE_LEF) \
 	    $(addprefix --lef ,$(CELL_LEF_FILES)) --settings flow/engine/settings.tcl
 
 # every level from RTL to GDS and its views, the sign-off command at each level, then the
@@ -217,7 +217,7 @@ signoff:
 # SLVT share: the placed tile in CI, and the routed engine with every tile instance's cells
 .PHONY: vt-share vt-share-fault vt-share-tile vt-share-tile-fault vt-share-engine vt-share-engine-fault
 VT_SHARE_BUILD := $(CHECKS_BUILD)/vt_share
-VT_SHARE_ENGINE_DEF ?= $(ENGINE_RESULTS)/9_final.def
+VT_SHARE_ENGINE_DEF ?= $(ENGINE_FINAL).def
 VT_SHARE_TILE_DEF ?= $(TILE_BUILD)/9_final.def
 vt_share_engine = python3 checks/vt_share.py $(1) --macro $(TILE) $(2) $(ENGINE_TILES)
 
@@ -257,7 +257,7 @@ vt-share-engine-fault:
 
 # pictures for the documents, drawn from the build by OpenROAD and committed
 .PHONY: pictures
-ENGINE_PICTURE_STAGE ?= 9_final
+ENGINE_PICTURE_STAGE ?= $(ENGINE_FINAL)
 DOC_PICTURES := doc/pictures/mac_tile.jpg doc/pictures/dcn_engine.jpg doc/pictures/dcn_engine_congestion.jpg
 
 pictures: $(DOC_PICTURES)
@@ -270,4 +270,4 @@ doc/pictures/mac_tile.jpg: $(TILE_BUILD)/mac_tile.jpg.stamp
 	    openroad -no_splash -gui -threads $(THREADS) flow/common/picture.tcl > $(TILE_BUILD)/doc_picture.log 2>&1
 
 $(eval $(call engine_picture,doc/pictures/dcn_engine.jpg,$(ENGINE_PICTURE_STAGE),PICTURE_WIDTH=800))
-$(eval $(call engine_picture,doc/pictures/dcn_engine_congestion.jpg,6_global_route,PICTURE_CONGESTION= PICTURE_WIDTH=800))
+$(eval $(call engine_picture,doc/pictures/dcn_engine_congestion.jpg,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION= PICTURE_WIDTH=800))

@@ -11,7 +11,7 @@ ENGINE_ABSTRACT_TARGET ?= engine-abstract
 # one corner in each session, with the chain port registers named from the routed netlist
 ARRAY_BUILD := build/array_check
 ARRAY_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-ARRAY_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/9_final.v
+ARRAY_ENGINE_NETLIST ?= $(ENGINE_FINAL).v
 ARRAY_SESSIONS := func_ss func_ff shift_ss shift_ff
 
 # $(call array_session,SESSION,LEF,FOLDER)

@@ -6,7 +6,7 @@ DRC_TILE_RUNS ?=
 DRC_ENGINE_RUNS ?=
 DRC_TILE_DEF ?= $(TILE_BUILD)/9_final.def
 DRC_TILE_GDS ?= $(TILE_BUILD)/$(TILE).gds
-DRC_ENGINE_DEF ?= $(ENGINE_RESULTS)/9_final.def
+DRC_ENGINE_DEF ?= $(ENGINE_FINAL).def
 DRC_ENGINE_GDS ?= $(ENGINE_BUILD)/$(ENGINE).gds
 
 drc_runs_given = test -n "$(strip $(1))" || { echo "$(2) names no run folder"; exit 1; }

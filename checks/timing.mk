@@ -2,7 +2,7 @@
 
 # the engine and its tiles timed flat, each session with one corner and one mode
 FLAT_BUILD ?= build/flat
-FLAT_ENGINE_RESULTS ?= $(ENGINE_RESULTS)
+FLAT_ENGINE_FINAL ?= $(ENGINE_FINAL)
 FLAT_TILE_RESULTS ?= $(TILE_BUILD)
 FLAT_LIBERTY_SS = $(LIBERTY_FILES)
 FLAT_LIBERTY_FF = $(subst _SS_,_FF_,$(LIBERTY_FILES))
@@ -16,7 +16,7 @@ FLAT_ENGINE_REPORT ?= build/signoff/dcn_engine/report.json
 # $(call flat_env,NAME,CORNER,SDC)
 flat_env = export FLAT_NAME=$(1) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_SDC=$(3) \
     FLAT_TOP=$(ENGINE) FLAT_TILE_MODULE=$(TILE) FLAT_TILE_COUNT=$(ENGINE_TILES) \
-    FLAT_TOP_NETLIST=$(FLAT_ENGINE_RESULTS)/9_final.v FLAT_TOP_SPEF=$(FLAT_ENGINE_RESULTS)/9_final.spef \
+    FLAT_TOP_NETLIST=$(FLAT_ENGINE_FINAL).v FLAT_TOP_SPEF=$(FLAT_ENGINE_FINAL).spef \
     FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/9_final.spef \
     FLAT_RESULT=$(FLAT_BUILD)/$(1).result FLAT_PATHS=$(FLAT_BUILD)/$(1).paths
 

@@ -5,6 +5,18 @@ ENGINE_REPORTS := $(ENGINE_BUILD)/reports
 ENGINE_LOGS := $(ENGINE_BUILD)/logs
 ENGINE_SCRIPTS := flow/engine
 
+# Release 1.2 changes only the metal of release 1.1. Its base layers are the routed engine
+# of the 1.1 commit, built in a folder of its own from that commit's sources with its own
+# tile, and the fix is one stage on that database. The stages of the full flow stay in
+# flow/engine as the 1.1 commit holds them, and the base build runs them.
+ENGINE_BASE_COMMIT := 9f85afb
+ENGINE_BASE := build/base_1_1
+ENGINE_BASE_BUILD := $(ENGINE_BASE)/build/$(ENGINE)
+ENGINE_BASE_RESULTS := $(ENGINE_BASE_BUILD)/results
+ENGINE_BASE_DB := $(ENGINE_BASE_RESULTS)/9_final.odb
+ENGINE_FINAL := $(ENGINE_RESULTS)/10_metal_fix
+ENGINE_FIX_LIST := $(ENGINE_SCRIPTS)/metal_fix.txt
+
 ENGINE_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 ENGINE_SDC ?= constraints/$(ENGINE)/func.sdc
 ENGINE_SHIFT_SDC ?= constraints/$(ENGINE)/shift.sdc
@@ -42,8 +54,8 @@ ENGINE_HOLD_MARGIN ?= 20
 ENGINE_OVERFLOW_LIMIT ?= 5
 
 # the top's stitched netlist and chain list, for the scan shift check
-ENGINE_STITCHED := $(ENGINE_BUILD)/scan_stitched.v
-ENGINE_CHAINS := $(ENGINE_BUILD)/scan_chains.txt
+ENGINE_STITCHED := $(ENGINE_BASE_BUILD)/scan_stitched.v
+ENGINE_CHAINS := $(ENGINE_BASE_BUILD)/scan_chains.txt
 
 ENGINE_ENV = THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
   FAST_LIBERTY_FILES="$(subst _SS_,_FF_,$(LIBERTY_FILES))" \
@@ -76,15 +88,15 @@ tcl_sources = $(sort $(1) $(foreach script,$(shell sed -nE \
 
 engine: engine-gds engine-pictures
 engine-synth: $(ENGINE_NETLIST)
-engine-floorplan: $(ENGINE_RESULTS)/1_floorplan.odb
-engine-power: $(ENGINE_RESULTS)/2_power.odb
-engine-scan: $(ENGINE_RESULTS)/3_scan.odb
-engine-place: $(ENGINE_RESULTS)/4_place.odb
-engine-clock: $(ENGINE_RESULTS)/5_clock.odb
-engine-global-route: $(ENGINE_RESULTS)/6_global_route.odb
-engine-route: $(ENGINE_RESULTS)/7_route.odb
-engine-eco: $(ENGINE_RESULTS)/8_eco.odb
-engine-final: $(ENGINE_RESULTS)/9_final.odb
+engine-floorplan: $(ENGINE_BASE_RESULTS)/1_floorplan.odb
+engine-power: $(ENGINE_BASE_RESULTS)/2_power.odb
+engine-scan: $(ENGINE_BASE_RESULTS)/3_scan.odb
+engine-place: $(ENGINE_BASE_RESULTS)/4_place.odb
+engine-clock: $(ENGINE_BASE_RESULTS)/5_clock.odb
+engine-global-route: $(ENGINE_BASE_RESULTS)/6_global_route.odb
+engine-route: $(ENGINE_BASE_RESULTS)/7_route.odb
+engine-eco: $(ENGINE_BASE_RESULTS)/8_eco.odb
+engine-final: $(ENGINE_FINAL).odb
 engine-gds: $(ENGINE_BUILD)/$(ENGINE).gds
 
 # synthesis, with the tile kept as a box timed by its slow-corner model
@@ -103,42 +115,59 @@ $(ENGINE_NETLIST): $(ENGINE_BUILD)/1_synth.stamp
 	$(let LIBERTY_FILES,$(LIBERTY_FILES) $(TILE_LIB),$(call count_cells,$(ENGINE),$(SYNTH_DIR)/$(ENGINE).v,$(ENGINE_BUILD)/1_synth.cells.rpt))
 	cp $(SYNTH_DIR)/$(ENGINE).v $@
 
-# layout stages, each from the last one's database, rerun when the content of a script or input
-# or the value of a setting changes
-# $(call engine_stage,STAGE,SCRIPT,INPUTS,SETTINGS)
-define engine_stage
-$(ENGINE_RESULTS)/$(1).stamp: $(3) $(call tcl_sources,$(ENGINE_SCRIPTS)/$(2).tcl) $(LAYOUT_HOOKS) FORCE
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) $(4)))
+# the base build's own make sees none of this one's settings, and its stages rerun only
+# when their inputs change
+$(ENGINE_BASE_DB): FORCE
+	@mkdir -p $(ENGINE_BASE)
+	git archive --format=tar $(ENGINE_BASE_COMMIT) | tar -x -C $(ENGINE_BASE) || \
+	  { echo "the base layers need commit $(ENGINE_BASE_COMMIT) in this repository's history"; exit 1; }
+	cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) engine-final \
+	  > $(ENGINE_BASE).log 2>&1 || { tail -20 $(ENGINE_BASE).log; exit 1; }
 
-$(ENGINE_RESULTS)/$(1).odb: $(ENGINE_RESULTS)/$(1).stamp
+# the tile of the base build must be this tile
+ENGINE_BASE_TILE := $(ENGINE_BASE)/build/$(TILE)
+$(ENGINE_BASE)/tile.checked: $(ENGINE_BASE_DB) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
+	for file in $(notdir $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)) 9_final.def; do \
+	  cmp $(ENGINE_BASE_TILE)/$$file $(TILE_BUILD)/$$file || { echo "the base layers hold another tile"; exit 1; }; done
+	touch $@
+
+# the fix, a stage on the base database: the connections, the fix's nets routed alone on
+# the fix's layers, those nets' wiring spliced into the base, and the final database
+ENGINE_FIX_LAYERS := M2-M3
+ENGINE_FIX_SCRIPTS := $(foreach script,metal_fix metal_fix_route metal_fix_final,$(call tcl_sources,$(ENGINE_SCRIPTS)/$(script).tcl))
+ENGINE_FIX_ENV = $(ENGINE_ENV) ENGINE_BASE_DB=$(ENGINE_BASE_DB) METAL_FIX_LIST=$(ENGINE_FIX_LIST) \
+  METAL_FIX_STAGE=$(notdir $(ENGINE_FINAL)) METAL_FIX_LAYERS=$(ENGINE_FIX_LAYERS)
+
+$(ENGINE_FINAL).stamp: $(ENGINE_BASE_DB) $(ENGINE_BASE)/tile.checked $(ENGINE_FIX_LIST) $(ENGINE_SCENES) \
+    $(sort $(ENGINE_FIX_SCRIPTS)) $(ENGINE_SCRIPTS)/splice_nets.py $(LAYOUT_HOOKS) FORCE
+	@$(call stamp,$@,$(filter-out %.checked FORCE,$^),$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) ENGINE_FIX_LAYERS))
+
+$(ENGINE_FINAL).odb: $(ENGINE_FINAL).stamp
 	@mkdir -p $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)
-	$$(ENGINE_ENV) $$(call layout,$(ENGINE_SCRIPTS)/$(2).tcl,$(ENGINE_LOGS)/$(1).log)
-endef
+	$(ENGINE_FIX_ENV) $(call layout,$(ENGINE_SCRIPTS)/metal_fix.tcl,$(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL))_connect.log)
+	METAL_FIX_DEF=$(ENGINE_FINAL).unrouted.def $(ENGINE_FIX_ENV) \
+	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_route.tcl,$(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL))_route.log)
+	python3 $(ENGINE_SCRIPTS)/splice_nets.py $(ENGINE_FINAL).unrouted.def $(ENGINE_FINAL).routed.def $(ENGINE_FINAL).nets \
+	  --original $(ENGINE_BASE_RESULTS)/9_final.def --out $(ENGINE_FINAL).spliced.def > $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes || \
+	  { cat $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes; exit 1; }
+	cat $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes
+	METAL_FIX_DEF=$(ENGINE_FINAL).spliced.def $(ENGINE_FIX_ENV) \
+	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_final.tcl,$(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL)).log)
 
-$(eval $(call engine_stage,1_floorplan,floorplan,$(ENGINE_NETLIST) $(ENGINE_FUNC_CONSTRAINTS) $(ENGINE_VIEWS), \
-  ENGINE_SPINE_HEIGHT ENGINE_CHANNEL_WIDTH))
-$(eval $(call engine_stage,2_power,power,$(ENGINE_RESULTS)/1_floorplan.odb $(ENGINE_VIEWS)))
-$(eval $(call engine_stage,3_scan,scan_swap,$(ENGINE_RESULTS)/2_power.odb $(ENGINE_VIEWS)))
-$(eval $(call engine_stage,4_place,place,$(ENGINE_RESULTS)/3_scan.odb $(ENGINE_FUNC_CONSTRAINTS) $(ENGINE_VIEWS)))
-$(eval $(call engine_stage,5_clock,clock,$(ENGINE_RESULTS)/4_place.odb $(ENGINE_SCENES),$(ENGINE_MARGINS)))
-$(eval $(call engine_stage,6_global_route,route,$(ENGINE_RESULTS)/5_clock.odb $(ENGINE_SCENES), \
-  $(ENGINE_MARGINS) ENGINE_OVERFLOW_LIMIT))
-$(eval $(call engine_stage,7_route,detail_route,$(ENGINE_RESULTS)/6_global_route.odb $(ENGINE_SCENES)))
-$(eval $(call engine_stage,8_eco,eco,$(ENGINE_RESULTS)/7_route.odb $(ENGINE_SCENES),$(ENGINE_MARGINS)))
-$(eval $(call engine_stage,9_final,final,$(ENGINE_RESULTS)/8_eco.odb $(ENGINE_SCENES)))
-
-$(ENGINE_STITCHED) $(ENGINE_CHAINS): $(ENGINE_RESULTS)/4_place.odb
+ENGINE_BASE_STAGES := $(foreach stage,1_floorplan 2_power 3_scan 4_place 5_clock 6_global_route 7_route 8_eco, \
+  $(ENGINE_BASE_RESULTS)/$(stage).odb)
+$(ENGINE_BASE_STAGES) $(ENGINE_STITCHED) $(ENGINE_CHAINS): $(ENGINE_BASE_DB) ;
 
 # GDS from the final DEF, the kit's drawn cells and the tile's own GDS
 PYTHON_EXE ?= python3
-ENGINE_GDS_ARGS = --def $(ENGINE_RESULTS)/9_final.def --top $(ENGINE) \
+ENGINE_GDS_ARGS = --def $(ENGINE_FINAL).def --top $(ENGINE) \
   --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEF_FILES)) --lef $(TILE_LEF) \
   $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(if $(wildcard $(TILE_GDS)),--gds $(TILE_GDS),--abstract mac_tile)
 
-$(ENGINE_BUILD)/gds.stamp: $(ENGINE_RESULTS)/9_final.odb $(ENGINE_SCRIPTS)/gds.py $(TILE_LEF) $(wildcard $(TILE_GDS)) FORCE
-	@$(call stamp,$@,$(ENGINE_RESULTS)/9_final.def $(filter-out %.odb FORCE,$^),$(PYTHON_EXE) $(ENGINE_GDS_ARGS))
+$(ENGINE_BUILD)/gds.stamp: $(ENGINE_FINAL).odb $(ENGINE_SCRIPTS)/gds.py $(TILE_LEF) $(wildcard $(TILE_GDS)) FORCE
+	@$(call stamp,$@,$(ENGINE_FINAL).def $(filter-out %.odb FORCE,$^),$(PYTHON_EXE) $(ENGINE_GDS_ARGS))
 
 $(ENGINE_BUILD)/$(ENGINE).gds: $(ENGINE_BUILD)/gds.stamp
 	$(PYTHON_EXE) $(ENGINE_SCRIPTS)/gds.py $(ENGINE_GDS_ARGS) --out $@ > $(ENGINE_LOGS)/gds.log 2>&1 || \
@@ -146,33 +175,33 @@ $(ENGINE_BUILD)/$(ENGINE).gds: $(ENGINE_BUILD)/gds.stamp
 
 # supply feed points of the sign-off file, from the grid's M9 straps
 .PHONY: engine-bumps
-engine-bumps: $(ENGINE_RESULTS)/2_power.odb $(ENGINE_SCRIPTS)/bumps.py
-	$(PYTHON_EXE) $(ENGINE_SCRIPTS)/bumps.py --def $(ENGINE_RESULTS)/2_power.def --config signoff/$(ENGINE).toml
+engine-bumps: $(ENGINE_BASE_RESULTS)/2_power.odb $(ENGINE_SCRIPTS)/bumps.py
+	$(PYTHON_EXE) $(ENGINE_SCRIPTS)/bumps.py --def $(ENGINE_BASE_RESULTS)/2_power.def --config signoff/$(ENGINE).toml
 
 # pictures, drawn by the open tools from each stage's DEF
 ENGINE_PICTURE = QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) \
   $(ENGINE_SCRIPTS)/picture.tcl > $(ENGINE_LOGS)/$(basename $(@F))_picture.log
 
-# $(call engine_picture,IMAGE,STAGE,SETTINGS)
+# $(call engine_picture,IMAGE,STAGE,SETTINGS), STAGE a database's path without its extension
 define engine_picture
-$(ENGINE_REPORTS)/$(notdir $(1)).stamp: $(ENGINE_RESULTS)/$(2).odb $(ENGINE_SCRIPTS)/picture.tcl $(TILE_LEF) FORCE
-	@$$(call stamp,$$@,$(ENGINE_RESULTS)/$(2).def $(ENGINE_SCRIPTS)/picture.tcl $(TILE_LEF),$(3))
+$(ENGINE_REPORTS)/$(notdir $(1)).stamp: $(2).odb $(ENGINE_SCRIPTS)/picture.tcl $(TILE_LEF) FORCE
+	@$$(call stamp,$$@,$(2).def $(ENGINE_SCRIPTS)/picture.tcl $(TILE_LEF),$(3))
 
 $(1): $(ENGINE_REPORTS)/$(notdir $(1)).stamp
-	$(3) PICTURE_DEF=$(ENGINE_RESULTS)/$(2).def PICTURE_PNG=$$@ $$(ENGINE_PICTURE)
+	$(3) PICTURE_DEF=$(2).def PICTURE_PNG=$$@ $$(ENGINE_PICTURE)
 endef
 
 ENGINE_PICTURES := $(addprefix $(ENGINE_REPORTS)/,floorplan.png place.png congestion.png congestion_m4.png congestion_m6.png)
 
 engine-pictures: $(ENGINE_PICTURES)
 
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/floorplan.png,1_floorplan))
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/place.png,5_clock))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/floorplan.png,$(ENGINE_BASE_RESULTS)/1_floorplan))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/place.png,$(ENGINE_BASE_RESULTS)/5_clock))
 
 # congestion over all layers, then the spine's two horizontal signal layers
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion.png,6_global_route,PICTURE_CONGESTION=))
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m4.png,6_global_route,PICTURE_CONGESTION=M4 PICTURE_SPINE=1))
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m6.png,6_global_route,PICTURE_CONGESTION=M6 PICTURE_SPINE=1))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion.png,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION=))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m4.png,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION=M4 PICTURE_SPINE=1))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m6.png,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION=M6 PICTURE_SPINE=1))
 
 engine-clean:
 	rm -rf $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)

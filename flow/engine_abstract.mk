@@ -1,7 +1,7 @@
 # engine abstract: one LEF, and one Liberty view per corner from the extracted parasitics,
 # each written in a session that reads only that corner's cells and tile view
-ENGINE_ABSTRACT_DB := $(ENGINE_RESULTS)/9_final.odb
-ENGINE_ABSTRACT_SPEF := $(ENGINE_RESULTS)/9_final.spef
+ENGINE_ABSTRACT_DB := $(ENGINE_FINAL).odb
+ENGINE_ABSTRACT_SPEF := $(ENGINE_FINAL).spef
 ENGINE_ABSTRACT_SCRIPT := $(ENGINE_SCRIPTS)/abstract.tcl
 ENGINE_ABSTRACT_CORNERS := ss tt ff
 ENGINE_ABSTRACT_LEF := $(ENGINE_BUILD)/$(ENGINE).lef

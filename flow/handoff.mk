@@ -6,14 +6,14 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_PIN_ORDER := doc/pin_order.rst
 HANDOFF_ENGINE_LIBERTY = $(ENGINE_LIB_SS) $(ENGINE_LIB_TT) $(ENGINE_LIB_FF)
 
-# $(call handoff_level,LEVEL,RESULTS,GDS,LEF,LIBERTY_SS_TT_FF)
+# $(call handoff_level,LEVEL,FINAL,GDS,LEF,LIBERTY_SS_TT_FF), FINAL the final database's path without its extension
 define handoff_level
 	mkdir -p $(HANDOFF_BUILD)/$(1) $(HANDOFF_BUILD)/logs
 	cp $(3) $(HANDOFF_BUILD)/$(1)/$(1).gds
 	cp $(4) $(HANDOFF_BUILD)/$(1)/$(1).lef
 	$(foreach index,1 2 3,cp $(word $(index),$(5)) $(HANDOFF_BUILD)/$(1)/$(1)_$(word $(index),$(HANDOFF_CORNERS)).lib;)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/9_final.spef $(HANDOFF_BUILD)/$(1)/$(1)_$(corner).spef;)
-	HANDOFF_DB=$(2)/9_final.odb HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_BUILD)/$(1) \
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(2).spef $(HANDOFF_BUILD)/$(1)/$(1)_$(corner).spef;)
+	HANDOFF_DB=$(2).odb HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_BUILD)/$(1) \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_BUILD)/logs/$(1).log)
 endef
 
@@ -44,8 +44,8 @@ endef
 handoff: private export HANDOFF_README = $(handoff_readme)
 handoff: tile-gds tile-abstract engine-gds $(ENGINE_ABSTRACT_TARGET)
 	rm -rf $(HANDOFF_BUILD)
-	$(call handoff_level,$(TILE),$(TILE_BUILD),$(TILE_GDS),$(TILE_LEF),$(TILE_ABSTRACT_LIBS))
-	$(call handoff_level,$(ENGINE),$(ENGINE_RESULTS),$(ENGINE_BUILD)/$(ENGINE).gds,$(ENGINE_LEF),$(HANDOFF_ENGINE_LIBERTY))
+	$(call handoff_level,$(TILE),$(TILE_BUILD)/9_final,$(TILE_GDS),$(TILE_LEF),$(TILE_ABSTRACT_LIBS))
+	$(call handoff_level,$(ENGINE),$(ENGINE_FINAL),$(ENGINE_BUILD)/$(ENGINE).gds,$(ENGINE_LEF),$(HANDOFF_ENGINE_LIBERTY))
 	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_BUILD)/README.txt
 	python3 checks/array/pin_order.py $(ENGINE_LEF) --out $(HANDOFF_PIN_ORDER)
 	python3 -m docutils --halt=warning $(HANDOFF_PIN_ORDER) /dev/null
