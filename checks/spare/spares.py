@@ -43,6 +43,7 @@ class Instance:
         self.x, self.y, self.orient = x, y, orient
         self.cell = cell
         self.group = self.role = self.index = None
+        self.used = None
 
     def size(self):
         if self.cell is None:
@@ -54,6 +55,32 @@ class Instance:
     def centre(self):
         width, height = self.size()
         return self.x + width / 2, self.y + height / 2
+
+
+class Fix:
+    def __init__(self, path):
+        self.path = path
+        self.spares = {}
+        self.lines = self.others = 0
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            raise Unreadable(f"cannot read {path}: {error.strerror}")
+        listed = {}
+        for number, line in enumerate(text.splitlines(), 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                raise Unreadable(f"{path}:{number}: not an instance, a pin and a net: {line.strip()[:80]}")
+            instance, pin, net = bare(words[0]), words[1], bare(words[2])
+            if listed.setdefault((instance, pin), net) != net:
+                raise Unreadable(f"{path}:{number}: {instance} {pin} is listed on {listed[instance, pin]} and on {net}")
+            self.lines += 1
+            if instance.startswith("spare_"):
+                self.spares.setdefault(instance, {})[pin] = net
+            else:
+                self.others += 1
 
 
 def read_config(level, groups):
@@ -178,6 +205,7 @@ class Layout:
         self.registers = []
         self.nets = {}
         self.pin_nets = {}
+        self.masters = {}
         try:
             stream = open(path, encoding="latin-1")
         except OSError as error:
@@ -229,6 +257,7 @@ class Layout:
         if x is not None:
             x, y = int(x) / self.dbu, int(y) / self.dbu
         instance = Instance(name, master, status, x, y, orient, cell)
+        self.masters[name] = master
         if cell is not None and cell.kind == "macro":
             self.counts["macros"] += 1
             return
@@ -318,52 +347,158 @@ def check_cells(groups, rule, config, faults):
                 faults.add("not fixed", f"{instance.bare} is {instance.status}")
 
 
+def mark_used(layout, fix, faults):
+    if fix is None:
+        return []
+    spares = {instance.bare: instance for instance in layout.spares}
+    used = []
+    for name, pins in fix.spares.items():
+        instance = spares.get(name)
+        if instance is None:
+            faults.add("used spare absent", f"{name} is in the fix list and not in the layout")
+            continue
+        instance.used = pins
+        used.append(instance)
+    return used
+
+
+def tie_nets(layout, groups, config, faults):
+    tie_role = config["tie_role"]
+    found = {}
+    for group, members in sorted(groups.items()):
+        ties = [instance for instance in members if instance.role == tie_role]
+        nets = {layout.pin_nets.get((tie.name, pin)) for tie in ties if tie.cell for pin in tie.cell.outputs}
+        nets.discard(None)
+        if len(nets) != 1:
+            faults.add("no tie net",
+                       f"group {group:02d}: {len(ties)} {tie_role} cells with {len(nets)} output nets, one expected")
+        found[group] = next(iter(nets)) if len(nets) == 1 else None
+    return found
+
+
+def others_on(layout, instance, pin):
+    net = layout.pin_nets.get((instance.name, pin))
+    return net, [connection for connection in layout.nets.get(net, []) if connection != (instance.name, pin)]
+
+
+def pin_list(connections, limit=3):
+    shown = ", ".join(f"{bare(name)}/{pin}" for name, pin in connections[:limit])
+    return shown + (f" and {len(connections) - limit} more" if len(connections) > limit else "")
+
+
+def check_unused_pins(layout, instance, tie_net, faults, skipped=()):
+    for pin in instance.cell.inputs:
+        net = layout.pin_nets.get((instance.name, pin))
+        if pin not in skipped and tie_net is not None and net != tie_net:
+            where = f"on net {net}" if net else "unconnected"
+            faults.add("input off tie net", f"{instance.bare} {pin} is {where}, not on {tie_net}")
+    for pin in instance.cell.outputs:
+        net, others = others_on(layout, instance, pin)
+        if pin not in skipped and others:
+            faults.add("loaded output", f"{instance.bare} {pin} drives net {net}, shared with {pin_list(others)}")
+
+
+def check_used_pins(layout, instance, all_ties, faults):
+    pins = instance.cell.inputs + instance.cell.outputs
+    for pin, listed in instance.used.items():
+        if pin not in pins:
+            faults.add("used pin absent", f"{instance.bare} ({instance.master}) has no pin {pin}")
+            continue
+        net = layout.pin_nets.get((instance.name, pin))
+        if net in all_ties:
+            also = "" if bare(net) == listed else f", listed on {listed}"
+            faults.add("used spare tied", f"{instance.bare} {pin} is on the tie net {net}{also}")
+        elif net is None or bare(net) != listed:
+            where = f"on net {net}" if net else "unconnected"
+            faults.add("used pin off its net", f"{instance.bare} {pin} is {where}, listed on {listed}")
+
+
 def check_connections(layout, groups, config, faults):
     tie_role = config["tie_role"]
+    ties = tie_nets(layout, groups, config, faults)
+    all_ties = {net for net in ties.values() if net is not None}
     for group, members in sorted(groups.items()):
         names = {instance.name: instance for instance in members}
-        ties = [instance for instance in members if instance.role == tie_role]
-        tie_nets = {layout.pin_nets.get((tie.name, pin)) for tie in ties if tie.cell for pin in tie.cell.outputs}
-        tie_nets.discard(None)
-        if len(tie_nets) != 1:
-            faults.add("no tie net",
-                       f"group {group:02d}: {len(ties)} {tie_role} cells with {len(tie_nets)} output nets, one expected")
-        tie_net = next(iter(tie_nets)) if len(tie_nets) == 1 else None
+        tie_net = ties[group]
 
+        # a used spare keeps its unlisted inputs tied and its unlisted outputs open
         for instance in members:
-            if instance.cell is None or instance.role == tie_role:
+            if instance.cell is None:
                 continue
-            for pin in instance.cell.inputs:
-                net = layout.pin_nets.get((instance.name, pin))
-                if tie_net is not None and net != tie_net:
-                    where = f"on net {net}" if net else "unconnected"
-                    faults.add("input off tie net", f"{instance.bare} {pin} is {where}, not on {tie_net}")
-            for pin in instance.cell.outputs:
-                net = layout.pin_nets.get((instance.name, pin))
-                others = [connection for connection in layout.nets.get(net, []) if connection != (instance.name, pin)]
-                if others:
-                    shown = ", ".join(f"{bare(name)}/{other}" for name, other in others[:3])
-                    more = f" and {len(others) - 3} more" if len(others) > 3 else ""
-                    faults.add("loaded output", f"{instance.bare} {pin} drives net {net}, shared with {shown}{more}")
+            if instance.used is not None:
+                check_used_pins(layout, instance, all_ties, faults)
+                check_unused_pins(layout, instance, tie_net, faults, skipped=instance.used)
+            elif instance.role != tie_role:
+                check_unused_pins(layout, instance, tie_net, faults)
 
-        for net in sorted(tie_nets):
-            for name, pin in layout.nets[net]:
-                instance = names.get(name)
-                if instance is None or instance.cell is None:
-                    foreign = True
-                elif instance.role == tie_role:
-                    foreign = pin not in instance.cell.outputs
-                else:
-                    foreign = pin not in instance.cell.inputs
-                if foreign:
-                    owner = "port" if name == "PIN" else bare(name)
-                    faults.add("foreign pin on tie net", f"group {group:02d} net {net} has {owner}/{pin}")
+        if tie_net is None:
+            continue
+        for name, pin in layout.nets[tie_net]:
+            instance = names.get(name)
+            if instance is None or instance.cell is None:
+                foreign = True
+            elif instance.role == tie_role:
+                foreign = pin not in instance.cell.outputs
+            else:
+                foreign = pin not in instance.cell.inputs
+            if foreign:
+                owner = "port" if name == "PIN" else bare(name)
+                faults.add("foreign pin on tie net", f"group {group:02d} net {tie_net} has {owner}/{pin}")
+
+
+def listed_loads(layout, instance):
+    loads = []
+    for pin in instance.cell.outputs if instance.cell else []:
+        if pin in instance.used:
+            net, others = others_on(layout, instance, pin)
+            loads.append((pin, net, others))
+    return loads
+
+
+def check_loads(layout, used, faults):
+    # a used spare may drive another used spare, as an inverter on a select does, as long as
+    # the chain ends at a pin of the design's own logic
+    spares = {instance.name: instance for instance in layout.spares}
+    listed_inputs = {(instance.name, pin) for instance in used for pin in instance.used
+                     if instance.cell and pin in instance.cell.inputs}
+
+    def functional(name, pin):
+        if name == "PIN":
+            return True
+        if name in spares:
+            return False
+        cell = layout.cells.get(layout.masters.get(name))
+        return cell is not None and pin in cell.inputs
+
+    live = set()
+    growing = True
+    while growing:
+        growing = False
+        for instance in used:
+            if instance.name in live:
+                continue
+            for _, _, others in listed_loads(layout, instance):
+                if any(functional(name, pin) or (name in live and (name, pin) in listed_inputs)
+                       for name, pin in others):
+                    live.add(instance.name)
+                    growing = True
+                    break
+    for instance in used:
+        if instance.name in live or instance.cell is None:
+            continue
+        loads = listed_loads(layout, instance)
+        if not loads:
+            faults.add("used output unloaded", f"{instance.bare} has no output in the fix list")
+        for pin, net, others in loads:
+            where = f"drives net {net}" if net else "is unconnected"
+            faults.add("used output unloaded",
+                       f"{instance.bare} {pin} {where} and reaches no pin outside the spares")
 
 
 def check_distances(layout, groups, config, faults):
     centres = {}
     for group, members in groups.items():
-        points = [instance.centre() for instance in members if instance.x is not None]
+        points = [instance.centre() for instance in members if instance.x is not None and instance.used is None]
         if points:
             centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     distances = []
@@ -385,17 +520,37 @@ def check_distances(layout, groups, config, faults):
 
 
 def parse(args, config):
+    fix = Fix(args.used) if args.used else None
     cells = read_lefs(args.lef)
-    if args.command == "check" and not cells:
+    if (args.command == "check" or fix) and not cells:
         raise Unreadable("no LEF given")
-    return Layout(args.def_file, cells, config)
+    return Layout(args.def_file, cells, config), fix
+
+
+def describe(layout, instance):
+    parts, tied = [], []
+    for pin in instance.cell.inputs + instance.cell.outputs if instance.cell else []:
+        net, others = others_on(layout, instance, pin)
+        if pin not in instance.used:
+            if pin in instance.cell.inputs:
+                tied.append(pin)
+            continue
+        text = f"{pin} on {net}" if net else f"{pin} unconnected"
+        if net and pin in instance.cell.outputs:
+            text += f" to {pin_list(others, 4) or 'nothing'}"
+        parts.append(text)
+    left = defaultdict(list)
+    for pin in tied:
+        left[layout.pin_nets.get((instance.name, pin)) or "no net"].append(pin)
+    parts += [f"{' '.join(pins)} left on {net}" for net, pins in left.items()]
+    return ", ".join(parts)
 
 
 def check(args):
     config, rule = read_config(args.level, args.groups)
     print(f"spare check: {args.level} ({rule['design']}), {args.def_file}")
     try:
-        layout = parse(args, config)
+        layout, fix = parse(args, config)
     except Unreadable as error:
         print(f"SPARE CHECK FAIL: {args.level}: {error}")
         return 1
@@ -411,9 +566,11 @@ def check(args):
         return 1
 
     faults = Faults()
+    used = mark_used(layout, fix, faults)
     groups = sort_groups(layout, rule, faults)
     check_cells(groups, rule, config, faults)
     check_connections(layout, groups, config, faults)
+    check_loads(layout, used, faults)
     farthest, far = check_distances(layout, groups, config, faults)
 
     found = " ".join(f"{group:02d}" for group in sorted(groups))
@@ -431,6 +588,16 @@ def check(args):
     spare_area = sum(instance.size()[0] * instance.size()[1] for instance in layout.spares)
     share = 100.0 * spare_area / layout.cell_area if layout.cell_area else 0.0
     print(f"spare cells {len(layout.spares)}, area {spare_area:.3f} um2, {share:.2f}% of the standard-cell area")
+    if fix is None:
+        print("used spares: none, no fix list given")
+    else:
+        print(f"fix list {fix.path}: {fix.lines} connections, {fix.lines - fix.others} of them on "
+              f"{len(fix.spares)} spares, {fix.others} on other cells, which this check leaves alone")
+        print(f"used spares {len(used)} of {len(layout.spares)}, group centres taken from the "
+              f"{len(layout.spares) - len(used)} unused cells")
+        for instance in used:
+            role = f"{instance.role}, group {instance.group:02d}" if instance.role else "no role"
+            print(f"used {instance.bare} ({role}, {instance.master}): {describe(layout, instance)}")
     if farthest:
         distance, group, register = farthest
         print(f"largest register-to-group distance {distance:.2f} um ({register.bare} to group {group:02d}), "
@@ -443,7 +610,7 @@ def check(args):
     if faults.total():
         print(f"SPARE CHECK FAIL: {args.level}: faults {faults.summary()}")
         return 1
-    print(f"SPARE CHECK PASS: {args.level}: {len(groups)} groups, {len(layout.spares)} cells, "
+    print(f"SPARE CHECK PASS: {args.level}: {len(groups)} groups, {len(layout.spares)} cells, {len(used)} used, "
           f"farthest register {farthest[0]:.2f} um from a group")
     return 0
 
@@ -451,11 +618,16 @@ def check(args):
 def table(args):
     config, rule = read_config(args.level, args.groups)
     try:
-        layout = parse(args, config)
+        layout, fix = parse(args, config)
     except Unreadable as error:
         print(f"spare table: {error}")
         return 1
     faults = Faults()
+    used = mark_used(layout, fix, faults)
+    if faults.total():
+        faults.report()
+        print(f"spare table: {args.def_file} lacks spares that the fix list uses")
+        return 1
     groups = sort_groups(layout, rule, faults)
     if not groups:
         print(f"spare table: no spares in {args.def_file}")
@@ -463,17 +635,88 @@ def table(args):
     order = list(rule["roles"])
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["level", "group", "instance", "cell", "x_um", "y_um", "orientation"])
+        writer.writerow(["level", "group", "instance", "cell", "x_um", "y_um", "orientation",
+                         "used", "output_net", "loads"])
         for group, members in sorted(groups.items()):
             for instance in sorted(members, key=lambda item: (order.index(item.role), item.index)):
                 x = f"{instance.x:.3f}" if instance.x is not None else ""
                 y = f"{instance.y:.3f}" if instance.y is not None else ""
+                state, nets, loads = "no", [], []
+                if instance.used is not None:
+                    state = "yes"
+                    for _, net, others in listed_loads(layout, instance):
+                        nets.append(net or "")
+                        loads += [f"{bare(name)}/{pin}" for name, pin in others]
                 writer.writerow([rule["design"], f"{group:02d}", instance.bare, instance.master, x, y,
-                                 instance.orient or ""])
+                                 instance.orient or "", state, " ".join(nets), " ".join(loads)])
     rows = sum(len(members) for members in groups.values())
-    print(f"spare table: {args.out}, {rows} cells in {len(groups)} groups")
+    print(f"spare table: {args.out}, {rows} cells in {len(groups)} groups, {len(used)} of them used")
     if faults.total():
         print(f"spare table: {faults.total()} spares left out, outside the naming convention")
+    return 0
+
+
+def net_text(name, connections, lines, header_end):
+    index, column = header_end
+    pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+    return [f"    - {name} {pins} {lines[index][column:]}"] + lines[index + 1:]
+
+
+def connect(args):
+    # copy a DEF with pins moved onto other nets, in the fix list's own INSTANCE PIN NET form,
+    # as a fault for the check to find
+    moves = []
+    for line in args.line:
+        words = line.split()
+        if len(words) != 3:
+            print(f"spare connect: not an instance, a pin and a net: {line}")
+            return 1
+        moves.append((bare(words[0]), words[1], bare(words[2])))
+    components, nets = {}, set()
+    with open(args.def_file, encoding="latin-1") as stream:
+        for line in stream:
+            if line.startswith("COMPONENTS "):
+                for statement, _ in component_statements(stream, args.def_file):
+                    name = statement.split(None, 2)[1]
+                    components[bare(name)] = name
+            elif line.startswith("NETS "):
+                nets = {bare(name) for name, _, _, _ in net_statements(stream, args.def_file)}
+    missing = [instance for instance, _, _ in moves if instance not in components]
+    if missing:
+        print(f"spare connect: {', '.join(missing)} not in the components of {args.def_file}")
+        return 1
+    moved = {(instance, pin): net for instance, pin, net in moves}
+    arriving = defaultdict(list)
+    for instance, pin, net in moves:
+        arriving[net].append((components[instance], pin))
+    new = [net for net in arriving if net not in nets]
+
+    emptied = 0
+    with open(args.def_file, encoding="latin-1") as stream, open(args.out, "w", encoding="latin-1") as out:
+        for line in stream:
+            if not line.startswith("NETS "):
+                out.write(line)
+                continue
+            statements = list(net_statements(stream, args.def_file))
+            kept_nets = []
+            for name, connections, lines, header_end in statements:
+                kept = [connection for connection in connections if (bare(connection[0]), connection[1]) not in moved]
+                kept += arriving.get(bare(name), [])
+                if kept == connections:
+                    kept_nets.append(lines)
+                elif kept:
+                    kept_nets.append(net_text(name, kept, lines, header_end))
+                else:
+                    emptied += 1
+            out.write(f"NETS {int(line.split()[1]) - emptied + len(new)} ;\n")
+            for lines in kept_nets:
+                out.writelines(lines)
+            for net in new:
+                pins = " ".join(f"( {instance} {pin} )" for instance, pin in arriving[net])
+                out.write(f"    - {net} {pins} + USE SIGNAL ;\n")
+            out.write("END NETS\n")
+    shown = ", ".join(f"{instance} {pin} to {net}" for instance, pin, net in moves)
+    print(f"spare connect: {args.out} with {shown}, {len(new)} nets new and {emptied} left empty")
     return 0
 
 
@@ -511,10 +754,7 @@ def drop(args):
                     if len(kept) == len(connections):
                         out.writelines(lines)
                     elif kept:
-                        index, column = header_end
-                        pins = " ".join(f"( {instance} {pin} )" for instance, pin in kept)
-                        out.write(f"    - {name} {pins} {lines[index][column:]}")
-                        out.writelines(lines[index + 1:])
+                        out.writelines(net_text(name, kept, lines, header_end))
                 out.write("END NETS\n")
             else:
                 out.write(line)
@@ -532,14 +772,19 @@ def main():
         command.add_argument("def_file")
         command.add_argument("--lef", action="append", default=[])
         command.add_argument("--groups", type=int, help="number of groups, in place of the table's")
+        command.add_argument("--used", help="fix list of INSTANCE PIN NET lines, the spares by their spare_ lines")
         if name == "table":
             command.add_argument("--out", required=True)
+    command = commands.add_parser("connect")
+    command.add_argument("def_file")
+    command.add_argument("--line", action="append", required=True, help="INSTANCE PIN NET")
+    command.add_argument("--out", required=True)
     command = commands.add_parser("drop")
     command.add_argument("def_file")
     command.add_argument("--group", required=True, help="two-digit group index")
     command.add_argument("--out", required=True)
     args = parser.parse_args()
-    return {"check": check, "table": table, "drop": drop}[args.command](args)
+    return {"check": check, "table": table, "connect": connect, "drop": drop}[args.command](args)
 
 
 if __name__ == "__main__":

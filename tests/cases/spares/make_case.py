@@ -52,6 +52,38 @@ FAULTS = {
     "no_spares": "no spares in",
 }
 
+# a metal-only fix in the fix list's form: reg_b takes the NAND of state_a and enable, and
+# reg_a's scan input the AND of enable and the inverse of state_b, from a select whose B
+# inputs stay tied low and the escaped NAND with both inputs on one net
+FIX = [
+    ("spare_00_nand2_0", "A", "state_a"),
+    ("spare_00_nand2_0", "B", "enable"),
+    ("spare_00_nand2_0", "Y", "fix_next_b"),
+    ("reg_b", "D", "fix_next_b"),
+    ("spare_01_nand2_0", "A", "state_b"),
+    ("spare_01_nand2_0", "B", "state_b"),
+    ("spare_01_nand2_0", "Y", "fix_state_b_n"),
+    ("spare_01_select_0", "A1", "fix_state_b_n"),
+    ("spare_01_select_0", "A2", "enable"),
+    ("spare_01_select_0", "Y", "fix_scan_a"),
+    ("reg_a", "SI", "fix_scan_a"),
+]
+
+# faults of the fixed case, each checked with its own copy of the list
+FIX_FAULTS = {
+    "used_tied": "fault used spare tied: spare_00_nand2_0 B is on the tie net spare_00_tie, listed on enable",
+    "unlisted_loaded": "fault loaded output: spare_00_nor2_0 Y drives net spare_00_nor2_0_y, shared with logic_0/B",
+    "used_off_net": "fault used pin off its net: spare_00_nand2_0 B is on net scan_enable, listed on enable",
+    "used_unloaded": "fault used output unloaded: spare_00_nand2_0 Y drives net fix_next_b and reaches no pin",
+    "chain_unloaded": "fault used output unloaded: spare_01_nand2_0 Y drives net fix_state_b_n and reaches no pin",
+    "used_input_open": "fault input off tie net: spare_01_select_0 B2 is unconnected, not on spare_01_tie",
+    "used_absent": "fault used spare absent: spare_00_nand2_2 is in the fix list and not in the layout",
+    "used_no_pin": "fault used pin absent: spare_00_nand2_0 (NAND2x1_ASAP7_75t_L) has no pin C",
+    "used_far": "fault register too far: reg_b (SDFHx1_ASAP7_75t_R) is 20.10 um from group 01",
+    "list_unparsed": "not an instance, a pin and a net: spare_00_nand2_0 A",
+    "list_twice": "spare_00_nand2_0 B is listed on enable and on state_a",
+}
+
 
 class Case:
     def __init__(self):
@@ -71,6 +103,14 @@ class Case:
         for connections in self.nets.values():
             if (instance, pin) in connections:
                 connections.remove((instance, pin))
+
+    def move(self, instance, pin, net):
+        # a fix line names instances as the check reports them, without escapes
+        instance = next(name for name in self.components if name.replace("\\", "") == instance)
+        self.disconnect(instance, pin)
+        self.connect(net, instance, pin)
+        for name in [name for name, connections in self.nets.items() if not connections]:
+            del self.nets[name]
 
     def remove(self, instance):
         del self.components[instance]
@@ -227,12 +267,64 @@ def apply(case, fault):
             del case.nets[name]
 
 
+def fixed():
+    case = build()
+    for line in FIX:
+        case.move(*line)
+    return case
+
+
+def write_list(path, fix, comment):
+    lines = [f"# {comment}"] + [" ".join(line) if isinstance(line, tuple) else line for line in fix]
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def apply_fixed(fault):
+    fix = list(FIX)
+    case = fixed()
+    if fault == "used_tied":
+        case.move("spare_00_nand2_0", "B", "spare_00_tie")
+    elif fault == "unlisted_loaded":
+        case.move("logic_0", "B", "spare_00_nor2_0_y")
+    elif fault == "used_off_net":
+        case.move("spare_00_nand2_0", "B", "scan_enable")
+    elif fault == "used_unloaded":
+        case.move("reg_b", "D", "state_a")
+    elif fault == "chain_unloaded":
+        case.move("reg_a", "SI", "state_b")
+    elif fault == "used_input_open":
+        case.disconnect("spare_01_select_0", "B2")
+    elif fault == "used_absent":
+        fix.append(("spare_00_nand2_2", "A", "enable"))
+    elif fault == "used_no_pin":
+        fix.append(("spare_00_nand2_0", "C", "enable"))
+    elif fault == "used_far":
+        # reg_b is 19.91 um from the centre of all of group 01 and 20.10 um from that of the
+        # cells that a fix with the group's buffer leaves
+        buffered = [("spare_01_buffer_0", "A", "state_a"), ("spare_01_buffer_0", "Y", "fix_scan_b"),
+                    ("reg_b", "SI", "fix_scan_b")]
+        for line in buffered:
+            case.move(*line)
+        fix += buffered
+        case.components["reg_b"][2] = 51.084
+    elif fault == "list_unparsed":
+        fix.append("spare_00_nand2_0 A")
+    elif fault == "list_twice":
+        fix.append(("spare_00_nand2_0", "B", "state_a"))
+    return case, fix
+
+
 def main():
     parser = argparse.ArgumentParser(description="Small tile DEF with two spare groups, whole or with one fault.")
     parser.add_argument("--out", required=True, help="the whole case, or with --faults a folder")
     parser.add_argument("--faults", action="store_true", help="write one DEF for each fault into --out")
+    parser.add_argument("--fix", help="write the case with a metal-only fix to --out and its fix list here")
     args = parser.parse_args()
     comment = "two spare groups of the tile convention beside three registers, from make_case.py"
+    if args.fix:
+        fixed().write(args.out, "the two-group case with a metal-only fix on three spares, from make_case.py")
+        write_list(args.fix, FIX, "fix list of the two-group case, from make_case.py")
+        return
     if not args.faults:
         build().write(args.out, comment)
         return
@@ -241,6 +333,10 @@ def main():
         case = build()
         apply(case, fault)
         case.write(Path(args.out) / f"{fault}.def", f"expect: {expected}")
+    for fault, expected in FIX_FAULTS.items():
+        case, fix = apply_fixed(fault)
+        case.write(Path(args.out) / f"{fault}.def", f"expect: {expected}")
+        write_list(Path(args.out) / f"{fault}.txt", fix, f"fix list of the {fault} fault, from make_case.py")
 
 
 if __name__ == "__main__":
