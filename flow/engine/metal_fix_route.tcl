@@ -1,9 +1,8 @@
-# Routes the nets of the metal fix on its own layers. The router would otherwise take the
-# fix's nets up to M7 and move neighbouring wires, clock nets among them, and so change
-# masks that the fix needs not touch. In this session every other net's wiring is made
-# special, so that it is fixed for both routers, and only the fix's nets are routed. The
-# design is read from DEF, because the router stopped on special signal nets read from the
-# database.
+# The fix's nets are routed alone on the fix's layers. An incremental route of the whole
+# database took them up to M6 and moved the wires of six neighbouring nets, a clock net
+# among them, which changed masks that the fix needs not touch. Here every other net's
+# wiring is made special, so that both routers keep it as it is, and the design is read
+# from the DEF of the connection step.
 source [file join [file dirname [info script]] libraries.tcl]
 read_def $::env(METAL_FIX_DEF)
 
