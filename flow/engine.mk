@@ -121,7 +121,7 @@ $(ENGINE_BASE_DB): FORCE
 	@mkdir -p $(ENGINE_BASE)
 	git archive --format=tar $(ENGINE_BASE_COMMIT) | tar -x -C $(ENGINE_BASE) || \
 	  { echo "the base layers need commit $(ENGINE_BASE_COMMIT) in this repository's history"; exit 1; }
-	cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) engine-final \
+	(cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) engine-final) \
 	  > $(ENGINE_BASE).log 2>&1 || { tail -20 $(ENGINE_BASE).log; exit 1; }
 
 # the tile of the base build must be this tile
@@ -132,27 +132,30 @@ $(ENGINE_BASE)/tile.checked: $(ENGINE_BASE_DB) $(TILE_LEF) $(TILE_LIB) $(TILE_FA
 	touch $@
 
 # the fix, a stage on the base database: the connections, the fix's nets routed alone on
-# the fix's layers, those nets' wiring spliced into the base, and the final database
+# the fix's layers, and the final database with their wiring
 ENGINE_FIX_LAYERS := M2-M3
 ENGINE_FIX_SCRIPTS := $(foreach script,metal_fix metal_fix_route metal_fix_final,$(call tcl_sources,$(ENGINE_SCRIPTS)/$(script).tcl))
 ENGINE_FIX_ENV = $(ENGINE_ENV) ENGINE_BASE_DB=$(ENGINE_BASE_DB) METAL_FIX_LIST=$(ENGINE_FIX_LIST) \
   METAL_FIX_STAGE=$(notdir $(ENGINE_FINAL)) METAL_FIX_LAYERS=$(ENGINE_FIX_LAYERS)
+ENGINE_FIX_LOG := $(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL))
+ENGINE_FIX_CHANGES := $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes
 
 $(ENGINE_FINAL).stamp: $(ENGINE_BASE_DB) $(ENGINE_BASE)/tile.checked $(ENGINE_FIX_LIST) $(ENGINE_SCENES) \
-    $(sort $(ENGINE_FIX_SCRIPTS)) $(ENGINE_SCRIPTS)/splice_nets.py $(LAYOUT_HOOKS) FORCE
+    $(sort $(ENGINE_FIX_SCRIPTS)) $(ENGINE_SCRIPTS)/metal_fix_wires.py $(LAYOUT_HOOKS) FORCE
 	@$(call stamp,$@,$(filter-out %.checked FORCE,$^),$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) ENGINE_FIX_LAYERS))
 
 $(ENGINE_FINAL).odb: $(ENGINE_FINAL).stamp
 	@mkdir -p $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)
-	$(ENGINE_FIX_ENV) $(call layout,$(ENGINE_SCRIPTS)/metal_fix.tcl,$(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL))_connect.log)
+	$(ENGINE_FIX_ENV) $(call layout,$(ENGINE_SCRIPTS)/metal_fix.tcl,$(ENGINE_FIX_LOG)_connect.log)
 	METAL_FIX_DEF=$(ENGINE_FINAL).unrouted.def $(ENGINE_FIX_ENV) \
-	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_route.tcl,$(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL))_route.log)
-	python3 $(ENGINE_SCRIPTS)/splice_nets.py $(ENGINE_FINAL).unrouted.def $(ENGINE_FINAL).routed.def $(ENGINE_FINAL).nets \
-	  --original $(ENGINE_BASE_RESULTS)/9_final.def --out $(ENGINE_FINAL).spliced.def > $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes || \
-	  { cat $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes; exit 1; }
-	cat $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes
-	METAL_FIX_DEF=$(ENGINE_FINAL).spliced.def $(ENGINE_FIX_ENV) \
-	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_final.tcl,$(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL)).log)
+	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_route.tcl,$(ENGINE_FIX_LOG)_route.log)
+	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py wires $(ENGINE_FINAL).routed.def $(ENGINE_FINAL).nets \
+	  --out $(ENGINE_FINAL).wires
+	METAL_FIX_WIRES=$(ENGINE_FINAL).wires $(ENGINE_FIX_ENV) \
+	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_final.tcl,$(ENGINE_FIX_LOG).log)
+	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py compare $(ENGINE_BASE_RESULTS)/9_final.def $(ENGINE_FINAL).def \
+	  > $(ENGINE_FIX_CHANGES) || { cat $(ENGINE_FIX_CHANGES); rm $@; exit 1; }
+	cat $(ENGINE_FIX_CHANGES)
 
 ENGINE_BASE_STAGES := $(foreach stage,1_floorplan 2_power 3_scan 4_place 5_clock 6_global_route 7_route 8_eco, \
   $(ENGINE_BASE_RESULTS)/$(stage).odb)

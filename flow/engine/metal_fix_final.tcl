@@ -1,5 +1,58 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_def $::env(METAL_FIX_DEF)
+read_db $::env(ENGINE_BASE_DB)
+source [file join [file dirname [info script]] metal_fix_connect.tcl]
+
+# the wiring of the routing session, step by step, on the fix's nets
+set tech [[ord::get_db] getTech]
+set encoder [odb::new_dbWireEncoder]
+set open 0
+set channel [open $::env(METAL_FIX_WIRES)]
+while {[gets $channel line] >= 0} {
+  set values [lassign $line step]
+  switch $step {
+    net {
+      if {$open} {
+        $encoder end
+      }
+      set net [$block findNet [lindex $values 0]]
+      if {![dict exists $touched [lindex $values 0]] || [$net getWire] ne "NULL"} {
+        error "the routing session gives wiring to [lindex $values 0], which the fix did not touch"
+      }
+      $encoder begin [odb::dbWire_create $net]
+      set open 1
+    }
+    path {
+      $encoder newPath [$tech findLayer [lindex $values 0]] ROUTED
+    }
+    point {
+      $encoder addPoint {*}$values
+    }
+    via {
+      set via [$tech findVia [lindex $values 0]]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        $encoder addVia [$block findVia [lindex $values 0]]
+      }
+    }
+    rect {
+      $encoder addRect {*}$values
+    }
+    default {
+      error "$::env(METAL_FIX_WIRES): unknown step $step"
+    }
+  }
+}
+close $channel
+if {$open} {
+  $encoder end
+}
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} {
+    error "net $name of the fix has no wiring"
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC)
 source [file join [file dirname [info script]] scenes.tcl]
