@@ -155,6 +155,7 @@ include checks/drc.mk
 include flow/handoff.mk
 include checks/spare.mk
 include checks/erratum.mk
+include checks/views.mk
 
 # continuous integration: the sign-off command's source checks at both levels, the tile
 # through global placement with its equivalence proof, and the project's floorplan check
@@ -204,7 +205,8 @@ floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
 .PHONY: signoff
 SIGNOFF_STEPS := tile-gds tile-abstract engine-gds engine-abstract
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
-    flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault spare-check spare-check-fault handoff
+    flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault views-unchanged views-unchanged-fault \
+    spare-check spare-check-fault handoff
 
 signoff:
 	$(MAKE) $(SIGNOFF_STEPS)
