@@ -322,7 +322,9 @@ and 3,799 cells, placed and fixed in both layouts. The specification gives
 their contents and the rule that every register has a group within 20 um.
 The hand-off folder lists every spare instance with its cell and place, in
 ``spares_mac_tile.csv`` and ``spares_dcn_engine.csv``, written from the final
-layouts.
+layouts. The tables mark the spares that a metal fix has used, with the net
+that each one drives and its loads. Release 1.2 uses three spares of the
+top's group 03 (Errata).
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +351,57 @@ drives, and those pins and its output are wired to the fix's nets. The pins
 that the fix does not drive stay tied low. A spare flop's clock pin is moved
 to the clock net of the nearest register. Its scan input and scan enable
 stay tied, so the flop is outside every chain and the chain lengths and
-the test program do not change. The fix is a script on the routed database,
-with an incremental global route and detailed routing of the changed nets
-only, and new views and a sign-off run with the base layers held unchanged.
+the test program do not change. The fix is a stage on the routed database of
+the release before it. The nets that gain or lose a pin are routed again,
+alone, on the fix's layers, while every other net's wiring is held as it is,
+and the layout gets new views and a sign-off run that holds the base layers,
+the pins and the unused metal layers against the release before.
+
+Errata
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Defect
+     - Parts
+     - Corrected in
+   * - A register-block reset at the edge of a load of the configuration copy
+       loads the copy a second time, from the reset shadows
+     - ID 0x44434E01 (releases 1.0 and 1.1)
+     - release 1.2, ID 0x44434E02
+
+The apply request crosses between the clocks as a pair of toggles, one in
+the register block and one in the core (specification, Configuration). In
+parts with ID 0x44434E01 the register-block reset copies the core's toggle as
+it is before its edge. When that edge is also the core edge at which the core
+loads the copy, because an apply was pending and the engine became idle, the
+core flips its toggle at the same edge. The toggles then differ again, and at
+the next core edge the core loads the copy once more, now from the shadows
+that the reset has just cleared: HEAD 0, HEIGHT and WIDTH 0, CHANNELS 16. A
+head becomes a follower and its row stalls. The automatic load after a core
+reset (edge r+3 of the interface specification's reset tables) meets the same
+race when it falls on the register block's first reset edge. In both cases
+ACTIVE_CONTROL, ACTIVE_SHAPE and ACTIVE_CHANNELS read the reset values, with
+CONFIG_LOADED at 1.
+
+Software for parts with ID 0x44434E01 avoids the race in either of two ways:
+
+* It asserts ``reg_rst_n`` only while STATUS reads APPLY_PENDING at 0 and
+  CONFIG_LOADED at 1, and writes no APPLY in between, so never during a
+  core reset or before its automatic load.
+* Or, after every register-block reset, it reads ACTIVE_CONTROL,
+  ACTIVE_SHAPE and ACTIVE_CHANNELS, and if they do not show the intended
+  configuration, it writes the shadows again, writes APPLY and waits for
+  APPLY_PENDING to read 0.
+
+Parts with ID 0x44434E02 take, in the register-block reset, the value that
+the core's toggle takes at the same edge, so the copy is loaded at most once
+and a register-block reset never causes a load. The correction was made in
+metal only, with spare cells, on the base layers of release 1.1. The ID's low
+byte, REVISION, tells the two apart: software reads the ID register once
+after power-up and uses the workaround while REVISION is 0x01.
 
 What the NPU guarantees
 =======================

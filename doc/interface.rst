@@ -517,11 +517,18 @@ read-only bits are ignored. Every response is OKAY. A byte lane whose
      - Meaning
    * - 0x00
      - ID
-     - 31:0
-     - ID
+     - 31:8
+     - DESIGN
      - RO
-     - 0x44434E01
-     - Identification
+     - 0x44434E
+     - "DCN" in ASCII
+   * -
+     -
+     - 7:0
+     - REVISION
+     - RO
+     - 0x02
+     - Metal revision, raised by every metal-only change of the layout
    * - 0x04
      - CONTROL
      - 0
@@ -621,6 +628,11 @@ read-only bits are ignored. Every response is OKAY. A byte lane whose
      - see text
      - Channel count in the configuration copy
 
+ID reads 0x44434E02. REVISION is 0x01 in parts of releases 1.0 and 1.1 and
+0x02 from release 1.2, which corrects the register-block reset described in
+the integration notes (Errata). Software tells the revisions apart by this
+field alone.
+
 RO bits are read-only and RW bits read back what was written. A field is
 written only through byte lanes whose ``axi_wstrb`` bit is 1, so HEAD, APPLY
 and the STATUS clear need ``axi_wstrb[0]``. Every value of a field is
@@ -631,13 +643,20 @@ unless one is already pending, writing 0 has no effect, and a read of bit 1
 shows whether one is pending.
 
 ``reg_rst_n`` resets CONTROL, SHAPE and CHANNELS and cancels a pending apply.
+An apply that the core serves at the very edge at which the reset reaches the
+register block is not cancelled: the copy takes the shadows once, at that
+edge, and no apply is pending after it.
 The sticky STATUS bits (FRAME_ERROR, WEIGHT_INCOMPLETE and WEIGHT_LENGTH) and
 CONFIG_LOADED are held in the core domain. ``rst_n`` clears them, and
 ``reg_rst_n`` leaves them unchanged, so an error reported before a
 register-block reset can still be read after it. The ACTIVE registers show
 the configuration copy, which neither reset clears. They equal the shadows as
-last loaded whenever CONFIG_LOADED is 1, keep that value during a core reset,
-and are unknown after power-up until the first load.
+last loaded whenever CONFIG_LOADED is 1 and are unknown after power-up until
+the first load. During a core reset they keep their value, with one
+exception: an apply that is pending when the reset begins is served at edge 3
+of the reset tables, because the engine is idle from edge 2 and the control
+takes its reset only from edge 4. The automatic load at r+3 then takes the
+shadows again.
 
 The engine uses only the configuration copy. It is loaded from the shadows:
 
@@ -727,9 +746,17 @@ Where requests meet
        the shadows and leaves no apply pending.
    * - Register-block reset while an apply is pending
      - The apply is cancelled and the copy is not loaded, unless the core
-       loaded it before the reset reached the register block.
+       loads it at or before the edge at which the reset reaches the
+       register block. Either way the copy is loaded at most once, and no
+       apply is pending after that edge.
+   * - Register-block reset at the edge of the automatic load after a core
+       reset
+     - The automatic load takes the shadows as they are before the
+       register-block reset, and no apply is pending after that edge.
    * - Core reset while an apply is pending
-     - The automatic load after the reset serves it.
+     - The engine is idle from edge 2, so the copy loads at edge 3, before
+       the control's own reset, and ACTIVE shows that load. The automatic
+       load after the reset takes the shadows again.
    * - Descriptor taken while an apply is pending
      - A descriptor still in the offset port register does not make the
        engine busy, so the copy can load at the edge at which that
@@ -863,7 +890,8 @@ complete at edge 1 and is then lost.
      - Works normally, and ``axi_clk`` keeps its phase. BUSY is 0 from edge
        2. From edge 4 the sticky STATUS bits and CONFIG_LOADED are 0, and
        APPLY_PENDING is 1 if the register block's apply toggle is 1. ACTIVE
-       registers keep their values.
+       registers keep their values, except that an apply pending at edge 3
+       loads them at that edge.
      - From edge r+3 CONFIG_LOADED is 1, APPLY_PENDING 0 and the ACTIVE
        registers hold the reloaded copy.
    * - ``axi_clk_phase``

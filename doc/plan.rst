@@ -743,8 +743,12 @@ register block keeps one on ``axi_clk`` and the core keeps one on
   a core reset clears any request that was pending.
 * The core reset sets the core's toggle to 0. Until the automatic load, an
   apply can therefore read as pending during a core reset alone.
-* The register-block reset sets the register block's toggle to the value of
-  the core's toggle. It cancels a pending apply and never causes a load.
+* The register-block reset sets the register block's toggle to the value
+  that the core's toggle takes at the same edge. It cancels a pending apply,
+  unless the core serves that apply at the same edge, and never causes a
+  load. Releases 1.0 and 1.1 took the core's toggle as it was before that
+  edge, so that an apply served at the edge was served a second time from
+  the reset shadows (integration notes, Errata).
 
 Clocks
 ======
@@ -1312,6 +1316,39 @@ before it, sets every spare cell and tie net dont-touch, so that no repair,
 resizing or buffering step changes them, and fixes the cells once they are
 legal, so that later legalization moves none of them. The scan stitching
 leaves them out.
+
+Metal revisions
+---------------
+
+The RTL was frozen with the outlines for release 1.0. The freeze was lifted
+once, for release 1.2, to correct the register-block reset erratum of releases
+1.0 and 1.1 (integration notes, Errata). Base layers of 1.1 may already be
+made, so the correction is made the way a change after tape-out is made: in
+metal only, with the spare cells, on the 1.1 layout. The RTL change is kept as
+small as the function allows, one net in the register block's reset and two
+constant bits of the ID register, so that every gate of it comes from a spare.
+``eco/register_reset_1_2.patch`` holds it against release 1.1.
+
+Release 1.2 is built from the routed engine of release 1.1, which is rebuilt
+from that release's commit. The fix's stage connects the pins that
+``flow/engine/metal_fix.txt`` lists, routes only the nets that it touches, on
+M2 and M3, and leaves every cell, fill cell and supply wire where it was. Its
+masks are M1, V1, M2, V2 and M3. The tile and the outlines, pins and pin order
+of both levels are those of release 1.1. REVISION, the ID register's low byte,
+counts these changes, so that software can tell the parts apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Layout
+   * - 1.0, 1.1
+     - 0x44434E01
+     - full flow from RTL
+   * - 1.2
+     - 0x44434E02
+     - 1.1 base layers, masks M1 to M3 and V1, V2 changed
 
 Clock tree
 ==========

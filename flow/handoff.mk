@@ -29,7 +29,9 @@ Hand-off views of mac_tile and dcn_engine, one folder for each level:
   LEVEL_func.sdc, _shift  constraints of each mode, with the files that they source in place
 
   spares_LEVEL.csv        every spare cell of the level: group, instance, cell and place,
-                          written by checks/spare/spares.py table from the final layout
+                          and for a spare that a metal fix uses, the net that it drives
+                          and its loads, written by checks/spare/spares.py table from the
+                          final layout
 
 Both netlists are written from the routed database. The kit's extraction has one corner, so
 the three SPEF files of a level are copies of the one file that the flow extracts.
