@@ -1,4 +1,4 @@
-.PHONY: drc-coverage-tile drc-coverage-engine drc-coverage-fault
+.PHONY: drc-coverage-tile drc-coverage-engine drc-coverage-fault drc-coverage-nets-fault
 
 # the windows that sign-off runs with --only drc have checked, from their run folders
 DRC_COVERAGE_BUILD := build/drc_coverage
@@ -8,6 +8,7 @@ DRC_TILE_DEF ?= $(TILE_BUILD)/9_final.def
 DRC_TILE_GDS ?= $(TILE_BUILD)/$(TILE).gds
 DRC_ENGINE_DEF ?= $(ENGINE_FINAL).def
 DRC_ENGINE_GDS ?= $(ENGINE_BUILD)/$(ENGINE).gds
+DRC_ENGINE_NETS ?= $(ENGINE_FINAL).nets
 
 drc_runs_given = test -n "$(strip $(1))" || { echo "$(2) names no run folder"; exit 1; }
 
@@ -18,15 +19,28 @@ drc-coverage-tile:
 	$(DRC_COVERAGE_TILE) --out $(DRC_COVERAGE_BUILD)/mac_tile.txt $(DRC_TILE_RUNS)
 
 # the engine's report is long, so only its tables are printed
-DRC_ENGINE_REPORT := $(DRC_COVERAGE_BUILD)/dcn_engine.txt
+DRC_ENGINE_REPORT ?= $(DRC_COVERAGE_BUILD)/dcn_engine.txt
 
 drc-coverage-engine:
 	@$(call drc_runs_given,$(DRC_ENGINE_RUNS),DRC_ENGINE_RUNS)
 	rm -f $(DRC_ENGINE_REPORT)
 	python3 checks/drc/coverage.py engine --def $(DRC_ENGINE_DEF) $(addprefix --gds ,$(DRC_ENGINE_GDS)) \
-	    $(addprefix --lef ,$(CELL_LEF_FILES) $(TILE_LEF)) --out $(DRC_ENGINE_REPORT) $(DRC_ENGINE_RUNS) > /dev/null; \
-	    status=$$?; sed -n '/^run /,/^covered /p;/^region /,/^total /p;/^windows with/p;/^fault: /p;/^drc coverage: PASS/p;/^drc coverage: FAIL$$/p' \
+	    $(addprefix --lef ,$(CELL_LEF_FILES) $(TILE_LEF)) $(addprefix --nets ,$(DRC_ENGINE_NETS)) \
+	    --out $(DRC_ENGINE_REPORT) $(DRC_ENGINE_RUNS) > /dev/null; \
+	    status=$$?; sed -n '/^run /,/^covered /p;/^region /,/^total /p;/^windows with a/p;/^windows with wiring/,/^$$/p;/^fault: /p;/^drc coverage: PASS/p;/^drc coverage: FAIL$$/p' \
 	    $(DRC_ENGINE_REPORT) 2> /dev/null; exit $$status
+
+# the engine's check must fail when a net's wiring runs through a window that no run
+# checked; the clock root crosses the whole engine, and the runs leave windows out
+DRC_FAULT_NETS := $(DRC_COVERAGE_BUILD)/clock_root.nets
+
+drc-coverage-nets-fault:
+	@$(call drc_runs_given,$(DRC_ENGINE_RUNS),DRC_ENGINE_RUNS)
+	mkdir -p $(DRC_COVERAGE_BUILD) && echo clknet_0_clk > $(DRC_FAULT_NETS)
+	if $(MAKE) --no-print-directory drc-coverage-engine DRC_ENGINE_NETS=$(DRC_FAULT_NETS) \
+	    DRC_ENGINE_REPORT=$(DRC_COVERAGE_BUILD)/nets_fault.txt > $(DRC_COVERAGE_BUILD)/nets_fault.log 2>&1; then \
+	    cat $(DRC_COVERAGE_BUILD)/nets_fault.log; echo "the coverage check passed a net in unchecked windows"; exit 1; fi
+	grep -m3 '^fault: window .* holds wiring of clknet_0_clk and was not checked' $(DRC_COVERAGE_BUILD)/nets_fault.txt
 
 # the check must fail on the first tile run with its first clip taken away; the clips are
 # linked, not copied, and the run is read intact first so that the clip is the only change

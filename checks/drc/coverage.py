@@ -97,6 +97,38 @@ def read_def(path, with_contents):
     return layout
 
 
+def read_wiring(path, names):
+    """The boxes of the listed nets' wiring, each segment grown by a half-width on every side."""
+    text = Path(path).read_text(errors="replace")
+    half = 9
+    boxes = {}
+    for statement in section(text, "NETS", path)[1].split(";"):
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name or name[1] not in names:
+            continue
+        route = statement.find("+ ROUTED")
+        if route < 0:
+            raise Failure(f"{path}: net {name[1]} has no wiring")
+        found = boxes.setdefault(name[1], [])
+        for part in re.split(r"\bNEW\b", statement[route + len("+ ROUTED"):]):
+            previous = None
+            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", part):
+                if match[3] is not None:
+                    x, y = previous
+                    found.append((x + int(match[3]), y + int(match[4]), x + int(match[5]), y + int(match[6])))
+                    continue
+                x = previous[0] if match[1] == "*" else int(match[1])
+                y = previous[1] if match[2] == "*" else int(match[2])
+                start = previous or (x, y)
+                found.append((min(start[0], x) - half, min(start[1], y) - half,
+                              max(start[0], x) + half, max(start[1], y) + half))
+                previous = (x, y)
+    missing = sorted(set(names) - set(boxes))
+    if missing:
+        raise Failure(f"{path} has no net {', '.join(missing)}")
+    return boxes
+
+
 def read_sizes(paths, units):
     sizes = {}
     for path in paths:
@@ -194,7 +226,7 @@ def clip_window(path, grid, top):
     return best, best_votes / total
 
 
-def read_run(folder, grid, def_sum, gds, top):
+def read_run(folder, grid, def_path, def_sum, gds, top):
     folder = Path(folder)
     try:
         report = json.loads((folder / "report.json").read_text())
@@ -211,8 +243,10 @@ def read_run(folder, grid, def_sum, gds, top):
         raise Failure(f"{folder}: report.json has no drc_violations figure")
 
     # the layout the run judged
+    # a run with a [frozen] section also lists its start DEF, which has another name
     defs = {name: value for name, value in inputs.items() if name.endswith(".def")}
-    if list(defs.values()) != [def_sum]:
+    judged = [value for name, value in defs.items() if Path(name).name == Path(def_path).name]
+    if judged != [def_sum]:
         raise Failure(f"{folder}: the run's DEF {defs} is not the given DEF ({def_sum[:12]})")
     if gds:
         sums = [value for name, value in inputs.items() if Path(name).name == Path(gds[0]).name]
@@ -315,6 +349,7 @@ def main():
     parser.add_argument("--gds", help="the GDS the runs must have judged")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the sizes of the placed cells")
     parser.add_argument("--out", help="report file (also printed)")
+    parser.add_argument("--nets", help="file of net names whose every window must have been checked")
     parser.add_argument("runs", nargs="+", help="folders of signoff runs with --only drc")
     args = parser.parse_args()
 
@@ -325,12 +360,21 @@ def main():
         grid = Grid(layout["die"], layout["units"])
         def_sum = sha256(args.def_file)
         gds = (args.gds, sha256(args.gds)) if args.gds else None
-        runs = [read_run(folder, grid, def_sum, gds, layout["design"]) for folder in args.runs]
+        runs = [read_run(folder, grid, args.def_file, def_sum, gds, layout["design"]) for folder in args.runs]
         layouts = {tuple(sorted(run["layout"].items())) for run in runs}
         if len(layouts) != 1:
             raise Failure("the runs judged different layouts: " + "; ".join(str(dict(item)) for item in layouts))
         if args.level == "engine":
             regions, held, spine, channels = classify(layout, grid, read_sizes(args.lef, layout["units"]))
+        wiring = {}
+        if args.nets:
+            try:
+                names = Path(args.nets).read_text().split()
+            except OSError as error:
+                raise Failure(f"cannot read {args.nets}: {error.strerror}")
+            if not names:
+                raise Failure(f"{args.nets} names no net")
+            wiring = read_wiring(args.def_file, names)
     except Failure as error:
         text = f"drc coverage: FAIL: {error}\n"
         print(text, end="", file=sys.stderr)
@@ -402,6 +446,22 @@ def main():
                      f"as (column, row) from the south-west corner:")
         lines += [window_line(grid, window, f"  {regions[window]:9s} cells {held[window][0]:4d} pins {held[window][1]:3d}")
                   for window in waiting]
+
+    if wiring:
+        lines.append("")
+        net_windows = {}
+        for name, boxes in sorted(wiring.items()):
+            for box in boxes:
+                for window in grid.touched(*box):
+                    net_windows.setdefault(window, set()).add(name)
+        hit = [window for window in net_windows if window in covered]
+        lines.append(f"windows with wiring of the {len(wiring)} nets in {args.nets}: {len(net_windows)}, "
+                     f"covered {len(hit)}")
+        for window in sorted(net_windows, key=lambda window: (window[1], window[0])):
+            state = "checked" if window in covered else "not checked"
+            lines.append(window_line(grid, window, f"  {state:11s} {', '.join(sorted(net_windows[window]))}"))
+            if window not in covered:
+                faults.append(f"window {window} holds wiring of {', '.join(sorted(net_windows[window]))} and was not checked")
 
     lines.append("")
     if faults:
