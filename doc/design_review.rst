@@ -8,7 +8,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R12 came from the first review. A second review of
 the revised plan found cases 1 to 6. Checking the plan against the RTL as
 built found cases 7 to 10, and a recount of the hold loop over the RTL's
-registers left it at 29 edges. Every fix below is part of the
+registers left it at 29 edges. A reading of release 1.1 against the
+interface specification found case 11. Every fix below is part of the
 specification. Tests are runs of the engine testbench, and runs are steps of
 the flow.
 
@@ -210,3 +211,16 @@ the flow.
      - The register-block reset sets the register block's toggle to the
        core's toggle, which cancels a pending apply and never causes a load.
      - Test registers: a register-block reset during traffic.
+   * - 11
+     - A register-block reset that reached the register block at the core
+       edge at which the core served a pending apply copied the core's
+       toggle from before that edge. The toggles differed again, and the
+       core loaded the copy a second time, from the reset shadows, so a
+       head became a follower. The automatic load after a core reset met
+       the same race on the register block's first reset edge. Found in
+       release 1.1.
+     - serious
+     - The register-block reset takes the value that the core's toggle
+       takes at the same edge. Made in metal with spare cells on the 1.1
+       base layers, with the ID's REVISION raised to 0x02.
+     - Test register_reset_apply, which fails on release 1.1.
