@@ -52,8 +52,8 @@ scan-shift-tile-fault: $(TILE_BUILD)/6_place.odb
 	    $(SCAN_BUILD)/mac_tile_cut.v $(CELL_MODELS),$(SCAN_BUILD)/mac_tile_cut.log,^scan shift: chain [0-9]+ broken)
 
 # the engine with its top chains stitched, around the placed tile
-ENGINE_SCAN_NETLIST ?= build/dcn_engine/scan_stitched.v
-ENGINE_SCAN_CHAINS ?= build/dcn_engine/scan_chains.txt
+ENGINE_SCAN_NETLIST ?= $(ENGINE_STITCHED)
+ENGINE_SCAN_CHAINS ?= $(ENGINE_CHAINS)
 ENGINE_SCAN_TILE ?= $(TILE_BUILD)/6_place.v
 
 scan-shift-engine: $(TILE_BUILD)/6_place.odb
