@@ -203,7 +203,7 @@ floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
 # project's own checks and the hand-off folder; every step runs, and the target fails at the
 # end if any of them failed; SIGNOFF_ARGS adds options, such as --record
 .PHONY: signoff
-SIGNOFF_STEPS := tile-gds tile-abstract engine-gds engine-abstract
+SIGNOFF_STEPS := tile-gds tile-abstract engine-synth engine-gds engine-abstract
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
     flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault views-unchanged views-unchanged-fault \
     spare-check spare-check-fault handoff
