@@ -128,3 +128,12 @@ what was run, what failed and what changed next.
      - 3
      - 0; tile 45 of 45 windows, engine 510 of 800
      - 2,279 tile, 3,120 engine
+   * - `13_release_1_2 <13_release_1_2.rst>`_
+     - both
+     - metal-only fix on the 1.1 base, sign-off under the release bars, SIGNOFF PASS at both levels
+     - +42.7 tile, +47.1 engine
+     - 0
+     - +11.6 tile, +20.4 engine (FF)
+     - 3 (1.1's global route)
+     - 0; engine 160 of 800 windows, all 5 of the fix
+     - 2,279 tile, 3,120 engine
