@@ -2,6 +2,7 @@ include tools/tools.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS := 4
+OPENROAD ?= openroad
 
 # kit views at the slow corner, LVT first
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

@@ -1,5 +1,24 @@
-# tile abstract: one LEF, and one Liberty view per corner, each written in a session that
-# reads only that corner's cells
+# parasitics of a routed level as the sign-off command extracts them, for its timing views
+EXTRACT_SCRIPT := flow/common/extract.tcl
+EXTRACT_INPUTS := $(EXTRACT_SCRIPT)
+EXTRACT_VERSION := $(shell $(OPENROAD) -version 2>&1 | head -1)
+EXTRACT_SETTINGS = $(EXTRACT_VERSION) $(PLATFORM_DIR) $(CELL_LEF_FILES) $(LIBERTY_FILES)
+
+# $(call extract,DEF,SPEF,LEF_FILES)
+extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEF_FILES="$(3)" $(OPENROAD) -no_splash -threads 1 -exit \
+    $(EXTRACT_SCRIPT) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; tools/check_log.sh $(2).log; \
+    grep -q 'RCX-0443' $(2).log && test -s $(2) || { echo "$(2): the extraction did not finish"; exit 1; }
+
+TILE_SPEF := $(TILE_BUILD)/9_final.rcx.spef
+
+$(TILE_SPEF).stamp: $(TILE_BUILD)/9_final.odb $(EXTRACT_INPUTS) FORCE
+	@$(call stamp,$@,$(TILE_BUILD)/9_final.def $(EXTRACT_INPUTS),$(EXTRACT_SETTINGS))
+
+$(TILE_SPEF): $(TILE_SPEF).stamp
+	$(call extract,$(TILE_BUILD)/9_final.def,$@,)
+
+# tile abstract: one LEF, and one Liberty view per corner from the extracted parasitics, each
+# written in a session that reads only that corner's cells
 TILE_ABSTRACT_SOURCE ?= 9_final
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).odb
 TILE_ABSTRACT_SCRIPT := flow/tile/abstract.tcl
@@ -7,6 +26,8 @@ TILE_ABSTRACT_CORNERS := ss tt ff
 TILE_ABSTRACT_LIBS := $(foreach corner,$(TILE_ABSTRACT_CORNERS),$(TILE_BUILD)/$(TILE)_$(corner).lib)
 TILE_ABSTRACT := $(TILE_BUILD)/$(TILE).lef $(TILE_ABSTRACT_LIBS)
 TILE_ABSTRACT_INPUTS := $(TILE_ABSTRACT_DB) $(TILE_ABSTRACT_SCRIPT) $(LAYOUT_COMMON)
+TILE_VIEW_INPUTS := $(TILE_ABSTRACT_INPUTS) $(TILE_SPEF) $(TILE_SDC_FILES) $(VIEW_HOOKS) \
+    flow/common/view_sdc.tcl flow/common/port_latency.tcl
 
 .PHONY: tile-abstract
 tile-abstract: $(TILE_ABSTRACT)
@@ -19,12 +40,13 @@ $(TILE_BUILD)/$(TILE).lef: export ABSTRACT_LEF := $(TILE_BUILD)/$(TILE).lef
 $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE).lef.stamp
 	$(call layout,$(TILE_ABSTRACT_SCRIPT),$(TILE_BUILD)/$(TILE).lef.log)
 
-$(addsuffix .stamp,$(TILE_ABSTRACT_LIBS)): $(TILE_BUILD)/$(TILE)_%.lib.stamp: $(TILE_ABSTRACT_INPUTS) $(TILE_SDC_FILES) FORCE
-	@$(call stamp,$@,$(TILE_ABSTRACT_INPUTS) $(TILE_SDC_FILES),$(LAYOUT_VERSION) $(THREADS) $(call corner_liberty,$*))
+$(addsuffix .stamp,$(TILE_ABSTRACT_LIBS)): $(TILE_BUILD)/$(TILE)_%.lib.stamp: $(TILE_VIEW_INPUTS) FORCE
+	@$(call stamp,$@,$(TILE_VIEW_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(call corner_liberty,$*))
 
 $(TILE_BUILD)/$(TILE)_%.lib: export IN_DB := $(TILE_ABSTRACT_DB)
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_LIB = $@
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_SDC = $(TILE_BUILD)/$(TILE)_$*.sdc
+$(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_SPEF = $(TILE_SPEF)
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_CORNER = $*
 $(TILE_ABSTRACT_LIBS): $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE)_%.lib.stamp
 	LIBERTY_FILES="$(call corner_liberty,$*)" $(call layout,$(TILE_ABSTRACT_SCRIPT),$(TILE_BUILD)/$(TILE)_$*.lib.log)

@@ -29,7 +29,6 @@ TILE_GDS ?= build/mac_tile/mac_tile.gds
 
 ENGINE_SPINE_HEIGHT ?= 12
 ENGINE_CHANNEL_WIDTH ?= 4.5
-OPENROAD ?= openroad
 
 # every engine step, synthesis included, runs on six threads; the setting is
 # private so that the tile's stages, prerequisites here, keep their own count
@@ -124,11 +123,17 @@ $(ENGINE_BASE_DB): FORCE
 	(cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) engine-final) \
 	  > $(ENGINE_BASE).log 2>&1 || { tail -20 $(ENGINE_BASE).log; exit 1; }
 
-# the tile of the base build must be this tile
+# The tile of the base build must be this tile: the same LEF and DEF, byte for byte, and the
+# same GDS apart from its dates. Its Liberty views are not compared, because this build
+# writes them from the sign-off extraction and the base commit from placement estimates.
 ENGINE_BASE_TILE := $(ENGINE_BASE)/build/$(TILE)
-$(ENGINE_BASE)/tile.checked: $(ENGINE_BASE_DB) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
-	for file in $(notdir $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)) 9_final.def; do \
+$(ENGINE_BASE)/tile.checked: $(ENGINE_BASE_DB) $(TILE_LEF) $(TILE_GDS) checks/gds_equal.py
+	for file in $(notdir $(TILE_LEF)) 9_final.def; do \
 	  cmp $(ENGINE_BASE_TILE)/$$file $(TILE_BUILD)/$$file || { echo "the base layers hold another tile"; exit 1; }; done
+	(cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) $(TILE_GDS)) \
+	  >> $(ENGINE_BASE).log 2>&1 || { tail -20 $(ENGINE_BASE).log; exit 1; }
+	python3 checks/gds_equal.py $(ENGINE_BASE_TILE)/$(notdir $(TILE_GDS)) $(TILE_GDS) || \
+	  { echo "the base layers hold another tile"; exit 1; }
 	touch $@
 
 # the fix, a stage on the base database: the connections, the fix's nets routed alone on

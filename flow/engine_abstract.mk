@@ -1,7 +1,16 @@
+# the engine's parasitics as the sign-off command extracts them, tiles by their LEF
+ENGINE_SPEF := $(ENGINE_FINAL).rcx.spef
+
+$(ENGINE_SPEF).stamp: $(ENGINE_FINAL).odb $(EXTRACT_INPUTS) $(TILE_LEF) FORCE
+	@$(call stamp,$@,$(ENGINE_FINAL).def $(EXTRACT_INPUTS) $(TILE_LEF),$(EXTRACT_SETTINGS))
+
+$(ENGINE_SPEF): $(ENGINE_SPEF).stamp
+	$(call extract,$(ENGINE_FINAL).def,$@,$(TILE_LEF))
+
 # engine abstract: one LEF, and one Liberty view per corner from the extracted parasitics,
 # each written in a session that reads only that corner's cells and tile view
 ENGINE_ABSTRACT_DB := $(ENGINE_FINAL).odb
-ENGINE_ABSTRACT_SPEF := $(ENGINE_FINAL).spef
+ENGINE_ABSTRACT_SPEF := $(ENGINE_SPEF)
 ENGINE_ABSTRACT_SCRIPT := $(ENGINE_SCRIPTS)/abstract.tcl
 ENGINE_ABSTRACT_CORNERS := ss tt ff
 ENGINE_ABSTRACT_LEF := $(ENGINE_BUILD)/$(ENGINE).lef

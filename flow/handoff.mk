@@ -6,13 +6,13 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_PIN_ORDER := doc/pin_order.rst
 HANDOFF_ENGINE_LIBERTY = $(ENGINE_LIB_SS) $(ENGINE_LIB_TT) $(ENGINE_LIB_FF)
 
-# $(call handoff_level,LEVEL,FINAL,GDS,LEF,LIBERTY_SS_TT_FF), FINAL the final database's path without its extension
+# $(call handoff_level,LEVEL,FINAL,GDS,LEF,LIBERTY_SS_TT_FF,SPEF), FINAL the final database's path without its extension
 define handoff_level
 	mkdir -p $(HANDOFF_BUILD)/$(1) $(HANDOFF_BUILD)/logs
 	cp $(3) $(HANDOFF_BUILD)/$(1)/$(1).gds
 	cp $(4) $(HANDOFF_BUILD)/$(1)/$(1).lef
 	$(foreach index,1 2 3,cp $(word $(index),$(5)) $(HANDOFF_BUILD)/$(1)/$(1)_$(word $(index),$(HANDOFF_CORNERS)).lib;)
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(2).spef $(HANDOFF_BUILD)/$(1)/$(1)_$(corner).spef;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(6) $(HANDOFF_BUILD)/$(1)/$(1)_$(corner).spef;)
 	HANDOFF_DB=$(2).odb HANDOFF_LEVEL=$(1) HANDOFF_FOLDER=$(HANDOFF_BUILD)/$(1) \
 	    $(call layout,flow/handoff.tcl,$(HANDOFF_BUILD)/logs/$(1).log)
 endef
@@ -25,7 +25,8 @@ Hand-off views of mac_tile and dcn_engine, one folder for each level:
   LEVEL_ss.lib, _tt, _ff  timing models at SS, TT and FF
   LEVEL.v                 routed netlist without fill, decap, well tap, end cap and antenna cells
   LEVEL_physical.v        routed netlist with every cell and the supply connections
-  LEVEL_ss.spef, _tt, _ff parasitics of the routed layout
+  LEVEL_ss.spef, _tt, _ff parasitics of the routed layout, from which the timing views
+                          were written
   LEVEL_func.sdc, _shift  constraints of each mode, with the files that they source in place
 
   spares_LEVEL.csv        every spare cell of the level: group, instance, cell and place,
@@ -33,8 +34,10 @@ Hand-off views of mac_tile and dcn_engine, one folder for each level:
                           and its loads, written by checks/spare/spares.py table from the
                           final layout
 
-Both netlists are written from the routed database. The kit's extraction has one corner, so
-the three SPEF files of a level are copies of the one file that the flow extracts.
+Both netlists are written from the routed database. The parasitics are extracted from the
+final DEF with the kit's rules and via resistances, as the sign-off command extracts them.
+The kit's extraction has one corner, so the three SPEF files of a level are copies of one
+file.
 
 The constraints take their port delays from the mean clock arrival of the routed clock tree
 (at_mean_arrival), a procedure that they source from the sign-off command's installation.
@@ -46,8 +49,8 @@ endef
 handoff: private export HANDOFF_README = $(handoff_readme)
 handoff: tile-gds tile-abstract engine-gds $(ENGINE_ABSTRACT_TARGET)
 	rm -rf $(HANDOFF_BUILD)
-	$(call handoff_level,$(TILE),$(TILE_BUILD)/9_final,$(TILE_GDS),$(TILE_LEF),$(TILE_ABSTRACT_LIBS))
-	$(call handoff_level,$(ENGINE),$(ENGINE_FINAL),$(ENGINE_BUILD)/$(ENGINE).gds,$(ENGINE_LEF),$(HANDOFF_ENGINE_LIBERTY))
+	$(call handoff_level,$(TILE),$(TILE_BUILD)/9_final,$(TILE_GDS),$(TILE_LEF),$(TILE_ABSTRACT_LIBS),$(TILE_SPEF))
+	$(call handoff_level,$(ENGINE),$(ENGINE_FINAL),$(ENGINE_BUILD)/$(ENGINE).gds,$(ENGINE_LEF),$(HANDOFF_ENGINE_LIBERTY),$(ENGINE_SPEF))
 	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_BUILD)/README.txt
 	python3 checks/array/pin_order.py $(ENGINE_LEF) --out $(HANDOFF_PIN_ORDER)
 	python3 -m docutils --halt=warning $(HANDOFF_PIN_ORDER) /dev/null
