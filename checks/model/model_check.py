@@ -19,6 +19,9 @@ INTERFACES = [
     ('control', lambda name: name == 'axi_clk_phase'),
     ('AXI4-Lite', lambda name: name.startswith(('axi_', 's_axi_'))),
     ('scan', lambda name: name.startswith('scan_') or name == 'test_mode'),
+    ('operand', lambda name: name.startswith('op_')),
+    ('weight write', lambda name: name.startswith('wr_')),
+    ('result', lambda name: name.startswith('res_') or name == 'frame_error'),
     ('control', lambda name: True),
 ]
 
@@ -414,6 +417,100 @@ def shift_arc(arguments):
     print(f"moved {moved} tables of the {arguments.arc} arc of {arguments.pin} by {arguments.by:g} ps")
 
 
+def interpolated(table, point):
+    """The value at any point, linear between index values and beyond the last ones."""
+    def along(axes, values, index):
+        if index == len(axes):
+            return values
+        name, points = axes[index]
+        if name not in point:
+            raise CheckError(f"line {table.line}: no point given for {name}")
+        wanted = point[name]
+        if len(points) == 1:
+            return along(axes, values[0], index + 1) if index == 0 and len(axes) > 1 else values[0]
+        upper = next((number for number, value in enumerate(points) if value >= wanted), len(points) - 1)
+        upper = min(max(upper, 1), len(points) - 1)
+        share = (wanted - points[upper - 1]) / (points[upper] - points[upper - 1])
+        low, high = values[upper - 1], values[upper]
+        if index + 1 < len(axes):
+            low, high = along(axes, low, index + 1), along(axes, high, index + 1)
+        return low + share * (high - low)
+    rows = table.values if len(table.axes) > 1 else table.values[0]
+    if not table.axes:
+        return table.values[0][0]
+    return along(table.axes, rows, 0)
+
+
+def view_figures(path, clock, data, load):
+    """{(class, figure, pin): value} of a view at one point, with the outside load on outputs."""
+    cell, pins = liberty.read(path)
+    arcs = model_arcs(pins)
+    figures = {}
+    for name, pin in pins.items():
+        entries = arcs.get(name, [])
+        if pin.is_clock:
+            for edge in ('rise', 'fall'):
+                for side in ('early', 'late'):
+                    tables = [arc.tables[DELAY[edge]] for kind, arc in entries
+                              if kind == 'latency' and CLOCK_TREE[arc.kind] == side and DELAY[edge] in arc.tables]
+                    if tables:
+                        figures[('latency', f"{side} {edge}", name)] = interpolated(tables[0], {'input_net_transition': clock})
+            continue
+        if pin.direction == 'input':
+            point = {'related_pin_transition': clock, SLEW: data}
+            for kind in ('setup', 'hold'):
+                for edge in ('rise', 'fall'):
+                    tables = [arc.tables[CONSTRAINT[edge]] for arc_kind, arc in entries
+                              if arc_kind == kind and CONSTRAINT[edge] in arc.tables]
+                    if tables:
+                        figures[(kind, edge, name)] = max(interpolated(table, point) for table in tables)
+        elif pin.direction == 'output':
+            point = {'input_net_transition': clock, LOAD: pin_capacitance(pin) + load}
+            for edge in ('rise', 'fall'):
+                tables = [arc.tables[DELAY[edge]] for arc_kind, arc in entries
+                          if arc_kind == 'output' and DELAY[edge] in arc.tables]
+                if tables:
+                    figures[('clock to output', edge, name)] = max(interpolated(table, point) for table in tables)
+    return figures
+
+
+def view_difference(arguments):
+    """The arcs that moved most from one view of a level to another, by class."""
+    rows = []
+    for entry in arguments.views:
+        parts = entry.split(':')
+        if len(parts) != 3:
+            raise CheckError(f"views {entry!r} are not CORNER:OLD:NEW")
+        corner, old_path, new_path = parts
+        old = view_figures(old_path, arguments.clock_slew, arguments.data_slew, arguments.load)
+        new = view_figures(new_path, arguments.clock_slew, arguments.data_slew, arguments.load)
+        if set(old) != set(new):
+            missing = sorted(set(old) ^ set(new))[:3]
+            raise CheckError(f"{corner}: the views have other arcs, such as {missing}")
+        for key in old:
+            rows.append((corner, key[0], f"{key[1]} {key[2]}", interface(key[2]), old[key], new[key]))
+    lines = [f"arcs at clock slew {arguments.clock_slew:g} ps, data slew {arguments.data_slew:g} ps, "
+             f"outside load {arguments.load:g} fF (ps)",
+             f"{'corner':6} {'class':16} {'arcs':>5} {'mean':>7} {'largest':>8}  {'old':>7} {'new':>7}  figure"]
+    for corner in dict.fromkeys(row[0] for row in rows):
+        for kind in ('setup', 'hold', 'clock to output', 'latency'):
+            mine = [row for row in rows if row[0] == corner and row[1] == kind]
+            if not mine:
+                continue
+            mean = sum(row[5] - row[4] for row in mine) / len(mine)
+            worst = max(mine, key=lambda row: abs(row[5] - row[4]))
+            lines.append(f"{corner:6} {kind:16} {len(mine):5d} {mean:+7.1f} {worst[5] - worst[4]:+8.1f}  "
+                         f"{worst[4]:7.1f} {worst[5]:7.1f}  {worst[2]}")
+    lines.append(f"the {arguments.show} largest moves")
+    for row in sorted(rows, key=lambda row: -abs(row[5] - row[4]))[:arguments.show]:
+        lines.append(f"  {row[0]:6} {row[1]:16} {row[3]:12} {row[2]:32} {row[4]:7.1f} -> {row[5]:7.1f} "
+                     f"({row[5] - row[4]:+.1f})")
+    print('\n'.join(lines))
+    if arguments.out:
+        with open(arguments.out, 'w') as channel:
+            channel.write('\n'.join(lines) + '\n')
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -434,12 +531,21 @@ def main():
     shift.add_argument('--by', type=float, required=True)
     shift.add_argument('liberty')
     shift.add_argument('out')
+    difference = commands.add_parser('difference')
+    difference.add_argument('--clock-slew', type=float, required=True)
+    difference.add_argument('--data-slew', type=float, required=True)
+    difference.add_argument('--load', type=float, required=True)
+    difference.add_argument('--show', type=int, default=20)
+    difference.add_argument('--out')
+    difference.add_argument('views', nargs='+')
     arguments = parser.parse_args()
     try:
         if arguments.command == 'points':
             write_points(arguments)
         elif arguments.command == 'shift':
             shift_arc(arguments)
+        elif arguments.command == 'difference':
+            view_difference(arguments)
         else:
             return compare(arguments)
     except (CheckError, liberty.LibertyError, OSError) as error:

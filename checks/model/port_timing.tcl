@@ -53,18 +53,24 @@ foreach port $outputs {
 read_spef $::env(MODEL_SPEF)
 set_propagated_clock [all_clocks]
 
-# a driver whose pin has no wire keeps no parasitics; any other unannotated driver
-# means that the file does not fit the netlist
+# a driver or an input port without a wire or a load keeps no parasitics; any other
+# unannotated driver means that the file does not fit the netlist
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 foreach name [split $annotation \n] {
     set name [string trim $name]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
+    set net ""
     if {$pin ne ""} {
         set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set pin [get_ports $name]
+        set net [get_nets -quiet $name]
+    }
+    if {$pin ne ""} {
         if {$net eq "" || $net eq "NULL"} continue
         if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            && ![llength [get_ports -quiet -of_objects $net]]} continue
+            && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} continue
     }
     model_fail "loaded driver $name has no parasitics"
 }
