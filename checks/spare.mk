@@ -9,7 +9,7 @@ SPARE_ENGINE_DEF ?= $(ENGINE_FINAL).def
 SPARE_FAULT_GROUP := 05
 SPARE_CASES := tests/cases/spares
 
-# the engine's spares that the metal-only fix of release 1.2 uses, by its list of connections;
+# the engine's spares that the metal-only fix uses, by its list of connections;
 # set it empty for a layout without the fix
 SPARE_ENGINE_USED ?= flow/engine/metal_fix.txt
 
@@ -46,8 +46,8 @@ endef
 
 # faults of the fix, in the list's own form: a used spare with one listed input back on its
 # tie net, and an unlisted spare of the same group driving a pin of the logic
-SPARE_TIED_SPARE := spare_03_nor2_0
-SPARE_TIED_FAULT := --line "$(SPARE_TIED_SPARE) B spare_03_tie_low"
+SPARE_TIED_SPARE := spare_03_select_0
+SPARE_TIED_FAULT := --line "$(SPARE_TIED_SPARE) B1 spare_03_tie_low"
 spare_tied = fault used spare tied: $(SPARE_TIED_SPARE)
 spare_untied = @echo "spare check fault: no fix list, so no used spare to tie"
 SPARE_LOADED_SPARE := spare_03_nor2_1

@@ -5,9 +5,9 @@ ENGINE_REPORTS := $(ENGINE_BUILD)/reports
 ENGINE_LOGS := $(ENGINE_BUILD)/logs
 ENGINE_SCRIPTS := flow/engine
 
-# Release 1.2 changes only the metal of release 1.1. Its base layers are the routed engine
-# of the 1.1 commit, built in a folder of its own from that commit's sources with its own
-# tile, and the fix is one stage on that database. The stages of the full flow stay in
+# Releases 1.2 and 1.3 change only the metal of release 1.1. Their base layers are the routed
+# engine of the 1.1 commit, built in a folder of its own from that commit's sources with its
+# own tile, and the fix is one stage on that database. The stages of the full flow stay in
 # flow/engine as the 1.1 commit holds them, and the base build runs them.
 ENGINE_BASE_COMMIT := 9f85afb
 ENGINE_BASE := build/base_1_1
@@ -137,7 +137,8 @@ $(ENGINE_BASE)/tile.checked: $(ENGINE_BASE_DB) $(TILE_LEF) $(TILE_GDS) checks/gd
 	touch $@
 
 # the fix, a stage on the base database: the connections, the fix's nets routed alone on
-# the fix's layers, and the final database with their wiring
+# the fix's layers up to the wiring that macro pins keep on the layers above, and the final
+# database with their wiring
 ENGINE_FIX_LAYERS := M2-M3
 ENGINE_FIX_SCRIPTS := $(foreach script,metal_fix metal_fix_route metal_fix_final,$(call tcl_sources,$(ENGINE_SCRIPTS)/$(script).tcl))
 ENGINE_FIX_ENV = $(ENGINE_ENV) ENGINE_BASE_DB=$(ENGINE_BASE_DB) METAL_FIX_LIST=$(ENGINE_FIX_LIST) \
@@ -152,10 +153,12 @@ $(ENGINE_FINAL).stamp: $(ENGINE_BASE_DB) $(ENGINE_BASE)/tile.checked $(ENGINE_FI
 $(ENGINE_FINAL).odb: $(ENGINE_FINAL).stamp
 	@mkdir -p $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)
 	$(ENGINE_FIX_ENV) $(call layout,$(ENGINE_SCRIPTS)/metal_fix.tcl,$(ENGINE_FIX_LOG)_connect.log)
-	METAL_FIX_DEF=$(ENGINE_FINAL).unrouted.def $(ENGINE_FIX_ENV) \
+	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py stacks $(ENGINE_BASE_RESULTS)/9_final.def $(ENGINE_FINAL).unrouted.def \
+	  $(ENGINE_FINAL).nets --lef $(TILE_LEF) --out $(ENGINE_FINAL).stacks
+	METAL_FIX_DEF=$(ENGINE_FINAL).unrouted.def METAL_FIX_STACKS=$(ENGINE_FINAL).stacks $(ENGINE_FIX_ENV) \
 	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_route.tcl,$(ENGINE_FIX_LOG)_route.log)
 	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py wires $(ENGINE_FINAL).routed.def $(ENGINE_FINAL).nets \
-	  --out $(ENGINE_FINAL).wires
+	  --stacks $(ENGINE_FINAL).stacks --out $(ENGINE_FINAL).wires
 	METAL_FIX_WIRES=$(ENGINE_FINAL).wires $(ENGINE_FIX_ENV) \
 	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_final.tcl,$(ENGINE_FIX_LOG).log)
 	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py compare $(ENGINE_BASE_RESULTS)/9_final.def $(ENGINE_FINAL).def \

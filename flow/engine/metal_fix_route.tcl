@@ -16,6 +16,59 @@ set channel [open $results/${stage}.nets]
 set routed [split [string trim [read $channel]] "\n"]
 close $channel
 
+# Wiring on the frozen layers stays, with the macro pin that it reaches or else with its
+# own net, and the session reaches it where it lands on the fix's top layer: through a block
+# pin with the landing via's shape at each landing of the stack, in place of the macro pin.
+set tech [[ord::get_db] getTech]
+set landed 0
+set stacks 0
+set channel [open $::env(METAL_FIX_STACKS)]
+foreach line [split [read $channel] "\n"] {
+  switch [lindex $line 0] {
+    stack {
+      lassign $line - net_name inst_name pin_name
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "the stack's net $net_name is not in the design"
+      }
+      if {$inst_name ne "-"} {
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        if {[$iterm getNet] ne $net} {
+          error "$inst_name/$pin_name is not on $net_name"
+        }
+        $iterm disconnect
+      }
+      set bterm [odb::dbBTerm_create $net ${net_name}_stack_[incr stacks]]
+      $bterm setIoType OUTPUT
+      $bterm setSigType SIGNAL
+      set bpin [odb::dbBPin_create $bterm]
+      $bpin setPlacementStatus FIRM
+    }
+    landing {
+      lassign $line - x y layer_name via_name
+      set layer [$tech findLayer $layer_name]
+      set via [$tech findVia $via_name]
+      if {$via eq "NULL"} {
+        error "the landing via $via_name is no technology via"
+      }
+      set box ""
+      foreach shape [$via getBoxes] {
+        if {[$shape getTechLayer] eq $layer} {
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+      if {$box eq ""} {
+        error "via $via_name has no shape on $layer_name"
+      }
+      lassign $box x1 y1 x2 y2
+      odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+      incr landed
+    }
+  }
+}
+close $channel
+puts "metal fix: $stacks stacks on the frozen layers kept, reached at $landed landings"
+
 # every other net's wires become special wires of the same shapes
 set shape [odb::new_dbShape]
 set held 0
