@@ -153,6 +153,7 @@ include flow/engine_abstract.mk
 include checks/models.mk
 include checks/array.mk
 include checks/drc.mk
+include checks/edges.mk
 include flow/handoff.mk
 include checks/spare.mk
 include checks/erratum.mk
@@ -206,7 +207,8 @@ floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
 .PHONY: signoff
 SIGNOFF_STEPS := tile-gds tile-abstract engine-synth engine-gds engine-abstract
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
-    flat-timing clock-targets path-classes model-check model-check-fault array-check array-check-fault views-unchanged views-unchanged-fault \
+    flat-timing clock-targets path-classes edge-classes edge-classes-fault model-check model-check-fault model-check-tile \
+    model-check-tile-fault array-check array-check-fault views-unchanged views-unchanged-fault \
     spare-check spare-check-fault handoff
 
 signoff:

@@ -16,8 +16,8 @@ FLAT_ENGINE_REPORT ?= build/signoff/dcn_engine/report.json
 # $(call flat_env,NAME,CORNER,SDC)
 flat_env = export FLAT_NAME=$(1) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_SDC=$(3) \
     FLAT_TOP=$(ENGINE) FLAT_TILE_MODULE=$(TILE) FLAT_TILE_COUNT=$(ENGINE_TILES) \
-    FLAT_TOP_NETLIST=$(FLAT_ENGINE_FINAL).v FLAT_TOP_SPEF=$(FLAT_ENGINE_FINAL).spef \
-    FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/9_final.spef \
+    FLAT_TOP_NETLIST=$(FLAT_ENGINE_FINAL).v FLAT_TOP_SPEF=$(FLAT_ENGINE_FINAL).rcx.spef \
+    FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/9_final.rcx.spef \
     FLAT_RESULT=$(FLAT_BUILD)/$(1).result FLAT_PATHS=$(FLAT_BUILD)/$(1).paths
 
 # $(call flat_run,SCRIPT,NAME,CORNER,SDC[,EXPORTS]) runs one session and shows its figures and
@@ -85,7 +85,7 @@ clock-targets-fault:
 CLASS_LEVELS := $(ENGINE) $(TILE)
 CLASS_SESSIONS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
 class_tile = export FLAT_TOP=$(TILE) FLAT_TILE_COUNT=0 FLAT_TOP_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v \
-    FLAT_TOP_SPEF=$(FLAT_TILE_RESULTS)/9_final.spef;
+    FLAT_TOP_SPEF=$(FLAT_TILE_RESULTS)/9_final.rcx.spef;
 class_name = classes/$(1)_$(call flat_name,$(2))
 class_sdc = constraints/$(1)/$(call flat_word,$(2),1).sdc
 

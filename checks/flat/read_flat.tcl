@@ -3,13 +3,19 @@ proc flat_fail {message} {
     exit 1
 }
 
-# inputs, with no tile netlist where a tile is timed alone
+# inputs, with no tile netlist where a tile is timed alone, and the tile's Liberty view in
+# place of its netlist and parasitics where FLAT_TILE_LIBERTY names one
 set liberty_files $::env(FLAT_LIBERTY)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set tile_count $::env(FLAT_TILE_COUNT)
+set tile_view ""
+if {[info exists ::env(FLAT_TILE_LIBERTY)]} { set tile_view $::env(FLAT_TILE_LIBERTY) }
+set hierarchical [expr {$tile_count > 0 && $tile_view ne ""}]
 set tile_files {}
-if {$tile_count > 0} {
+if {$hierarchical} {
+    set tile_files [list $tile_view]
+} elseif {$tile_count > 0} {
     set tile_netlist $::env(FLAT_TILE_NETLIST)
     set tile_spef $::env(FLAT_TILE_SPEF)
     set tile_files [list $tile_netlist $tile_spef]
@@ -19,11 +25,13 @@ foreach file [list {*}$liberty_files $top_netlist $top_spef {*}$tile_files $sdc]
     if {![file isfile $file] || [file size $file] == 0} { flat_fail "missing or empty input $file" }
 }
 
-# both levels' netlists, linked flat
+# both levels' netlists, linked flat, or the top's alone with the tiles as cells
 foreach liberty $liberty_files {
     read_liberty $liberty
 }
-if {$tile_count > 0} {
+if {$hierarchical} {
+    read_liberty $tile_view
+} elseif {$tile_count > 0} {
     read_verilog $tile_netlist
 }
 read_verilog $top_netlist
@@ -36,30 +44,40 @@ if {[llength $tiles] != $tile_count} {
 
 # parasitics of the top, then the tile's once for each copy
 read_spef $top_spef
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $tile_spef
+if {!$hierarchical} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $tile_spef
+    }
 }
 
-# A driver whose pin has no wire (an unused adder carry, say) keeps no parasitics, and is
-# no fault. Any other unannotated driver means that a file was not read.
+# A driver or an input port without a wire or a load (an unused adder carry, say) keeps no
+# parasitics, and is no fault. Any other unannotated driver means that a file was not read.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach name [split $annotation \n] {
     set name [string trim $name]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
+    set net ""
     if {$pin ne ""} {
         set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set pin [get_ports $name]
+        set net [get_nets -quiet $name]
+    }
+    if {$pin ne ""} {
         if {$net eq ""} continue
         if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            && ![llength [get_ports -quiet -of_objects $net]]} continue
+            && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} continue
     }
     lappend unannotated $name
 }
 if {[llength $unannotated]} {
     flat_fail "[llength $unannotated] loaded drivers have no parasitics, first [lindex $unannotated 0]"
 }
-if {$tile_count > 0} {
+if {$hierarchical} {
+    puts "parasitics: $top_spef, with [llength $tiles] tile instances timed as $tile_view"
+} elseif {$tile_count > 0} {
     puts "parasitics: $top_spef, and $tile_spef on [llength $tiles] tile instances"
 } else {
     puts "parasitics: $top_spef"
@@ -155,11 +173,21 @@ foreach clock [lsort -unique [lmap delay $delays { lindex $delay 1 }]] {
     puts [format "%s reference %s: %s at %.1f ps, nearest the mean of the top's %d registers, %.1f ps" \
         $::env(FLAT_NAME) $clock $name $time [dict size $times] $mean]
     foreach pin [lsort -unique $taken] {
+        if {![dict exists $every $clock $pin]} { flat_fail "port delays count $clock from $pin, which it does not reach" }
         puts [format "%s reference %s as read: %s at %.1f ps, nearest the mean of all %d, %.1f ps" \
             $::env(FLAT_NAME) $clock $pin [dict get $every $clock $pin] [dict size [dict get $every $clock]] \
             [mean_of [dict get $every $clock]]]
+        set off [expr {abs([dict get $every $clock $pin] - $mean) - abs($time - $mean)}]
+        if {$hierarchical && $off > 0.1} {
+            flat_fail [format "the constraints count %s from %s, %.1f ps further from the top's mean than %s" \
+                $clock $pin $off $name]
+        }
     }
 }
+
+# With the tiles as timing models, the constraints already take the register nearest the
+# mean of the top's own, as the engine's sign-off does, so their delays are kept as read.
+if {$hierarchical} return
 
 # The first delay of a port on each side replaces what was there. A reference pin is part
 # of the delay's key, so with -add_delay the old delay would stay beside the new one.

@@ -1,0 +1,75 @@
+.PHONY: edge-classes edge-classes-fault
+
+# paths across a tile edge by class, timed flat and with the tiles as timing views
+EDGE_BUILD = $(FLAT_BUILD)/edges
+EDGE_TOP_SPEF ?= $(FLAT_ENGINE_FINAL).rcx.spef
+EDGE_TILE_SPEF ?= $(FLAT_TILE_RESULTS)/9_final.rcx.spef
+EDGE_VIEWS_new ?= $(TILE_BUILD)/$(TILE)
+EDGE_VIEWS_old ?= $(ENGINE_BASE)/build/$(TILE)/$(TILE)
+EDGE_ANALYSES := old new flat
+EDGE_FAULT = $(EDGE_BUILD)/fault
+EDGE_VIEWS_fault = $(EDGE_FAULT)/$(TILE)
+EDGE_VIEWS_missing = $(EDGE_FAULT)/missing
+EDGE_SESSIONS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+
+edge_lower = $(subst S,s,$(subst F,f,$(1)))
+
+# $(call edge_exports,ANALYSIS,CORNER)
+edge_exports = export FLAT_TOP_SPEF=$(EDGE_TOP_SPEF) FLAT_TILE_SPEF=$(EDGE_TILE_SPEF) \
+    FLAT_TILE_LIBERTY=$(if $(filter flat,$(1)),,$(EDGE_VIEWS_$(1))_$(call edge_lower,$(2)).lib);
+
+# $(call edge_run,NAME,MODE,CORNER,CHECK,SDC,EXPORTS) runs one session and notes its time
+edge_run = ( export FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS=$(4); start=$$(date +%s); \
+    rm -f $(FLAT_BUILD)/$(1).pins $(FLAT_BUILD)/$(1).paths $(FLAT_BUILD)/$(1).time; \
+    ( $(call flat_run,checks/flat/edge_classes.tcl,$(1),$(3),$(5),$(6)) ); status=$$?; \
+    echo $$(( $$(date +%s) - start )) > $(FLAT_BUILD)/$(1).time; exit $$status )
+
+# $(call edge_session,ANALYSIS,SESSION)
+edge_session = $(call edge_run,edges/$(1)/$(call flat_name,$(2)),$(call flat_word,$(2),1),$(call \
+    flat_word,$(2),2),$(call flat_word,$(2),3),$(FLAT_SDC_$(call flat_word,$(2),1)),$(call \
+    edge_exports,$(1),$(call flat_word,$(2),2)))
+
+EDGE_INPUTS = $(FLAT_ENGINE_FINAL).v $(EDGE_TOP_SPEF) $(FLAT_TILE_RESULTS)/9_final.v $(EDGE_TILE_SPEF) \
+    $(foreach analysis,old new,$(foreach corner,ss ff,$(EDGE_VIEWS_$(analysis))_$(corner).lib))
+
+# the inputs are summed before the sessions and must be unchanged after them
+edge-classes:
+	mkdir -p $(addprefix $(EDGE_BUILD)/,$(EDGE_ANALYSES))
+	rm -f $(EDGE_BUILD)/summary.txt
+	sha256sum $(EDGE_INPUTS) > $(EDGE_BUILD)/inputs.txt
+	failed=""; \
+	$(foreach analysis,$(EDGE_ANALYSES),$(foreach session,$(EDGE_SESSIONS),$(call edge_session,$(analysis),$(session)) \
+	    || failed="$$failed $(analysis)/$(call flat_name,$(session))";)) \
+	if ! sha256sum --check --quiet $(EDGE_BUILD)/inputs.txt; then echo "FAIL edge classes: inputs changed during the run"; exit 1; fi; \
+	if tclsh checks/flat/edge_summary.tcl $(EDGE_BUILD) "$(EDGE_SESSIONS)" > $(EDGE_BUILD)/summary.txt; then \
+	    { echo; echo "Inputs"; sed 's/^/  /' $(EDGE_BUILD)/inputs.txt; } >> $(EDGE_BUILD)/summary.txt; \
+	    cat $(EDGE_BUILD)/summary.txt; \
+	else rm -f $(EDGE_BUILD)/summary.txt; failed="$$failed summary"; fi; \
+	if [ -n "$$failed" ]; then echo "FAIL edge classes:$$failed"; exit 1; fi; \
+	echo "PASS edge classes: $(EDGE_BUILD)/summary.txt"
+
+# The check must fail on a tile view at SS without its setup arcs, on a missing view, on
+# port delays counted from a register away from the top's mean, and on an empty folder of
+# results.
+edge-classes-fault:
+	mkdir -p $(EDGE_FAULT)
+	awk '/^ *timing\(\) *\{/ { group = $$0 "\n"; depth = 1; next } \
+	    depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	    if (!depth && group !~ /timing_type : setup_rising;/) printf "%s", group; next } { print }' \
+	    $(EDGE_VIEWS_new)_ss.lib > $(EDGE_FAULT)/$(TILE)_ss.lib
+	$(call changed,$(EDGE_VIEWS_new)_ss.lib,$(EDGE_FAULT)/$(TILE)_ss.lib)
+	! grep -q setup_rising $(EDGE_FAULT)/$(TILE)_ss.lib
+	if $(call edge_run,edges/fault/no_setup,func,SS,setup,$(FLAT_SDC_func),$(call edge_exports,fault,SS)); \
+	    then echo "the check passed a tile view without setup arcs"; exit 1; fi
+	grep -q '^FAIL edges/fault/no_setup: no setup path in top into tile$$' $(EDGE_FAULT)/no_setup.log
+	if $(call edge_run,edges/fault/missing,func,FF,hold,$(FLAT_SDC_func),$(call edge_exports,missing,FF)); \
+	    then echo "the check passed a missing tile view"; exit 1; fi
+	grep -q '^FAIL edges/fault/missing: missing or empty input $(EDGE_FAULT)/missing_ff.lib$$' $(EDGE_FAULT)/missing.log
+	if $(call edge_run,edges/fault/late_reference,func,SS,setup,checks/flat/late_reference.sdc,$(call edge_exports,new,SS)); \
+	    then echo "the check passed port delays counted from a late register"; exit 1; fi
+	grep '^reference moved' $(EDGE_FAULT)/late_reference.log
+	grep -q '^FAIL edges/fault/late_reference: the constraints count core_clk from ' $(EDGE_FAULT)/late_reference.log
+	mkdir -p $(EDGE_FAULT)/empty
+	if tclsh checks/flat/edge_summary.tcl $(EDGE_FAULT)/empty "$(EDGE_SESSIONS)"; \
+	    then echo "the summary passed an empty folder"; exit 1; fi
+	echo "PASS edge classes fault"
