@@ -323,8 +323,9 @@ their contents and the rule that every register has a group within 20 um.
 The hand-off folder lists every spare instance with its cell and place, in
 ``spares_mac_tile.csv`` and ``spares_dcn_engine.csv``, written from the final
 layouts. The tables mark the spares that a metal fix has used, with the net
-that each one drives and its loads. Release 1.2 uses three spares of the
-top's group 03 (Errata).
+that each one drives and its loads. Release 1.3 uses seven spares of the
+top: the AO22 of group 03 for the ID and a BUFx2 of each of groups 01, 07, 10
+and 13 and two of group 12 for the tiles' scan enable (Errata).
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +353,13 @@ that the fix does not drive stay tied low. A spare flop's clock pin is moved
 to the clock net of the nearest register. Its scan input and scan enable
 stay tied, so the flop is outside every chain and the chain lengths and
 the test program do not change. The fix is a stage on the routed database of
-the release before it. The nets that gain or lose a pin are routed again,
-alone, on the fix's layers, while every other net's wiring is held as it is,
-and the layout gets new views and a sign-off run that holds the base layers,
-the pins and the unused metal layers against the release before.
+release 1.1, whose base layers every later release keeps, and its list holds
+every connection that differs from 1.1. The nets that gain or lose a pin are
+routed again, alone, on the fix's layers, while every other net's wiring is
+held as it is. Where such a net has wiring on V3 and above, that wiring stays,
+with the tile pin that it reaches or with its own net, and the new wiring
+meets it on M3. The layout gets new views and a sign-off run that holds the
+base layers, the pins and the unused metal layers against 1.1.
 
 Errata
 ======
@@ -371,6 +375,10 @@ Errata
        loads the copy a second time, from the reset shadows
      - ID 0x44434E01 (releases 1.0 and 1.1)
      - release 1.2, ID 0x44434E02
+   * - ``scan_en`` of tiles 00, 07, 11, 12, 13 and 14 switches with up to
+       0.57 ns of slew at SS, over the tiles' limit of 0.248 ns
+     - ID 0x44434E01 and 0x44434E02
+     - release 1.3, ID 0x44434E03
 
 The apply request crosses between the clocks as a pair of toggles, one in
 the register block and one in the core (specification, Configuration). In
@@ -400,8 +408,22 @@ Parts with ID 0x44434E02 take, in the register-block reset, the value that
 the core's toggle takes at the same edge, so the copy is loaded at most once
 and a register-block reset never causes a load. The correction was made in
 metal only, with spare cells, on the base layers of release 1.1. The ID's low
-byte, REVISION, tells the two apart: software reads the ID register once
-after power-up and uses the workaround while REVISION is 0x01.
+byte, REVISION, tells them apart: software reads the ID register once after
+power-up and uses the workaround while REVISION is 0x01. Release 1.3 keeps the
+correction.
+
+The scan enable reaches each tile through the top's scan enable tree. A tile's
+``scan_en`` input is 21.6 fF, most of it the wire inside the tile to its eight
+buffers, and the tile's views allow 0.248 ns of slew there at SS. Releases up
+to 1.2 were timed with tile views written from placement estimates, which gave
+the pin 4.2 fF, so the tree drives tiles 00, 11 and 14 from an HB1xp67 (0.52
+to 0.57 ns at SS) and tiles 07, 12 and 13 from inverters with 13 to 20 other
+loads (0.26 to 0.28 ns). ``scan_en`` is held low in functional mode and
+changes only between shift and capture, with the 10 ns shift clock. Flat
+timing of those parts, which follows the slow edge through the tiles' own
+buffers, met setup and hold in shift mode, so no wrong value is expected. The
+slow edge costs short-circuit current in the tiles' buffers at each change. Release 1.3 drives each of the six pins from a
+spare BUFx2 in the spine, made in metal only on the base layers of 1.1.
 
 What the NPU guarantees
 =======================
@@ -455,8 +477,10 @@ engine's views are the following.
      - Routed netlist with every cell and the supply connections
      - Not checked on its own
    * - SPEF at SS, TT and FF
-     - Parasitics of the routed layout. The kit's extraction has one
-       corner, so the three are copies of one file.
+     - Parasitics of the routed layout, extracted from the final DEF with the
+       kit's rules and via resistances, as the sign-off command extracts
+       them. The kit's extraction has one corner, so the three are copies of
+       one file.
      - Model check at SS, TT and FF
    * - SDC of func and shift
      - Constraints of each mode, with the project's sourced files in place.
@@ -468,43 +492,80 @@ engine's views are the following.
 Both netlists are written from the routed database. Sign-off times the
 routed engine, with the tiles' views, at SS and FF in both modes.
 
-``make model-check`` compares each Liberty view with timing of the routed
-engine at the same corner, at two characterization points (clock slew, data
-slew and outside load of 0 ps, 20 ps and 10 fF, and of 80 ps, 80 ps and
-40 fF). Every port figure and the clock latency at the 778 port registers
-must agree within 10 ps, and they do at every corner. The views are written
-with the inputs of a gate that share a net timed one at a time, as the
-sign-off timer times them.
+The Liberty views of both levels are sign-off views. Each is written from the
+routed level with the parasitics of the sign-off extraction above, in a
+session that reads only its corner's cells, from the mode's constraints
+without the port driver, and with the inputs of a gate that share a net timed
+one at a time, as the sign-off timer times them. The engine's views read the
+tiles' views of the same corner. Both levels give their clock tree paths as
+the mean early and late clock arrival at their port registers. The tile's
+views, which the engine's sign-off, its synthesis and its own views read, are
+also in the hand-off folder. Up to release 1.2 they were written from wires
+estimated at placement, which put their arcs up to 25 ps from the routed tile
+and gave the tiles' ``scan_en`` 4.2 fF in place of 21.6 fF (Errata).
 
-.. list-table:: Model check
+``make model-check`` and ``make model-check-tile`` compare each Liberty view
+with timing of the routed level at the same corner, with the same
+parasitics, at two characterization points (clock slew, data slew and outside
+load of 0 ps, 20 ps and 10 fF, and of 80 ps, 80 ps and 40 fF). Every port
+figure and the clock latency at the port registers (778 in the engine, 263 in
+the tile) must agree within 10 ps, and they do at every corner.
+
+.. list-table:: Model check, release 1.3
    :header-rows: 1
-   :widths: 14 22 38 26
+   :widths: 12 10 20 36 22
 
-   * - Corner
+   * - Level
+     - Corner
      - Worst difference
      - Figure
      - Worst clock latency difference
-   * - SS
-     - 1.2 ps
-     - late output of ``chain_hold_out``, rise
-     - -0.3 ps
-   * - TT
+   * - engine
+     - SS
+     - 1.7 ps
+     - late output of ``axi_rdata[12]``, fall
+     - -0.4 ps
+   * - engine
+     - TT
      - 1.2 ps
      - late output of ``axi_rdata[12]``, rise
      - -0.3 ps
-   * - FF
+   * - engine
+     - FF
      - 0.8 ps
      - late output of ``axi_awready``, fall
      - -0.2 ps
+   * - tile
+     - SS
+     - -2.5 ps
+     - early output of ``res_data[79]``, fall
+     - -0.3 ps
+   * - tile
+     - TT
+     - -2.5 ps
+     - early output of ``res_data[79]``, fall
+     - -0.2 ps
+   * - tile
+     - FF
+     - -2.5 ps
+     - early output of ``res_data[79]``, fall
+     - -0.2 ps
+
+The 1.3 LEF of the engine equals that of 1.1 and 1.2 in its outline, its
+pins and its obstructions on V3 and above. Its obstructions on M2 and M3 are
+redrawn where the fix of 1.3 routed the scan enable again, 4 of 218
+rectangles on M2 and 23 of 8,493 on M3, all in the spine.
 
 What was not checked
 ====================
 
-* The model's ``min_pulse_width`` and ``minimum_period`` arcs on ``clk`` are
-  not compared with the routed engine.
-* The Liberty views cover functional mode only. ``scan_en`` and
-  ``test_mode`` have no arcs, so the abutment check's shift sessions use the
-  functional model with the 10 ns shift clock. The AXI4-Lite address bits
+* The models' ``min_pulse_width`` and ``minimum_period`` arcs on ``clk`` are
+  not compared with the routed levels.
+* The Liberty views of both levels cover functional mode only. ``scan_en``
+  and ``test_mode`` have no arcs, so the abutment check's shift sessions use
+  the functional model with the 10 ns shift clock, and the engine's sign-off
+  in shift mode does not time ``scan_en`` into the tiles. Flat timing does,
+  with 6.5 ns of setup slack. The AXI4-Lite address bits
   1:0, the reserved write data bits (15:12 and 31:28) and the constant
   responses have no arcs either.
 * The LEF view has no antenna attributes, so the NPU's antenna check sees no

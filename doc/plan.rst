@@ -1321,8 +1321,8 @@ Metal revisions
 ---------------
 
 The RTL was frozen with the outlines for release 1.0. The freeze was lifted
-once, for release 1.2, to correct the register-block reset erratum of releases
-1.0 and 1.1 (integration notes, Errata). Base layers of 1.1 may already be
+for release 1.2, to correct the register-block reset erratum of releases 1.0
+and 1.1 (integration notes, Errata), and for release 1.3 to raise the ID. Base layers of 1.1 may already be
 made, so the correction is made the way a change after tape-out is made: in
 metal only, with the spare cells, on the 1.1 layout. The RTL change is kept as
 small as the function allows, one net in the register block's reset and two
@@ -1337,6 +1337,17 @@ masks are M1, V1, M2, V2 and M3. The tile and the outlines, pins and pin order
 of both levels are those of release 1.1. REVISION, the ID register's low byte,
 counts these changes, so that software can tell the parts apart.
 
+Release 1.3 is the same kind of change. Written from the extracted tile, the
+tile's timing views give each ``scan_en`` input 21.6 fF, the wire inside the
+tile included, and a slew limit of 0.248 ns at SS. Six tiles were driven over
+that limit, three by an HB1xp67 of the scan enable tree and three by inverters
+with many other loads. A spare BUFx2 of the nearest spine group now drives
+each of the six pins. The fix list of 1.3 holds the corrections of 1.2 but
+the change of ID bit 0, so that the ID reads 0x44434E03, and the tile pins
+keep their wiring on V3 and above, which the fix reaches on M3. Its masks are
+again M1, V1, M2, V2 and M3. ``eco/revision_1_3.patch`` holds the RTL change,
+the ID alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -1348,6 +1359,9 @@ counts these changes, so that software can tell the parts apart.
      - full flow from RTL
    * - 1.2
      - 0x44434E02
+     - 1.1 base layers, masks M1 to M3 and V1, V2 changed
+   * - 1.3
+     - 0x44434E03
      - 1.1 base layers, masks M1 to M3 and V1, V2 changed
 
 Clock tree
