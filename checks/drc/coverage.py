@@ -252,7 +252,9 @@ def read_run(folder, grid, def_path, def_sum, gds, top):
         sums = [value for name, value in inputs.items() if Path(name).name == Path(gds[0]).name]
         if sums != [gds[1]]:
             raise Failure(f"{folder}: the run's {Path(gds[0]).name} is not the given GDS ({gds[1][:12]})")
-    layout = {name: value for name, value in inputs.items() if name.endswith((".def", ".gds"))}
+    # the start DEF of [frozen] is not drawn, so runs with and without it are alike
+    layout = {name: value for name, value in inputs.items()
+              if name.endswith(".gds") or Path(name).name == Path(def_path).name}
 
     # the number of windows the run says it checked
     counted = [NOTE.search(note) for note in notes]
