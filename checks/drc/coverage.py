@@ -448,6 +448,13 @@ def main():
                      f"as (column, row) from the south-west corner:")
         lines += [window_line(grid, window, f"  {regions[window]:9s} cells {held[window][0]:4d} pins {held[window][1]:3d}")
                   for window in waiting]
+        lines.append("")
+        lines.append("unchecked windows by region, as (column, row) from the south-west corner:")
+        for region in REGIONS:
+            left = [window for window in grid.windows() if regions[window] == region and window not in covered]
+            lines.append(f"  {region} ({len(left)}): " + (" ".join(f"({column},{row})" for column, row in
+                                                              sorted(left, key=lambda window: (window[1], window[0])))
+                                                         or "none"))
 
     if wiring:
         lines.append("")
