@@ -137,3 +137,12 @@ what was run, what failed and what changed next.
      - 3 (1.1's global route)
      - 0; engine 160 of 800 windows, all 5 of the fix
      - 2,279 tile, 3,120 engine
+   * - `14_release_1_3 <14_release_1_3.rst>`_
+     - both
+     - tile views from extraction, metal-only fix of the tiles' scan enable on the 1.1 base, sign-off under the release bars, SIGNOFF PASS at both levels
+     - +42.7 tile, +47.5 engine
+     - 0
+     - +11.6 tile, +20.4 engine (FF)
+     - 3 (1.1's global route)
+     - 0; engine 1.3 233 of 800 windows, all 19 of the fix; 1.2 592 of 800
+     - 2,279 tile, 3,120 engine
