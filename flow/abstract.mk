@@ -19,6 +19,15 @@ $(TILE_SPEF): $(TILE_SPEF).stamp
 
 # tile abstract: one LEF, and one Liberty view per corner from the extracted parasitics, each
 # written in a session that reads only that corner's cells
+#
+# The views serve both modes. They are written with the shift constraints, which leave scan_en
+# free, so that they carry its setup and hold. The functional constraints differ from them
+# only in that case analysis, the period and the port budgets, none of which a timing model
+# holds, so every other arc is the functional one; the engine's functional mode holds scan_en
+# at 0, which takes the new arcs out again. The clock tree paths leave scan_en out of the port
+# registers, so they stay those of the functional ports.
+TILE_VIEW_CONSTRAINTS := constraints/$(TILE)/shift.sdc
+TILE_VIEW_LEFT_OUT := scan_en
 TILE_ABSTRACT_SOURCE ?= 9_final
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).odb
 TILE_ABSTRACT_SCRIPT := flow/tile/abstract.tcl
@@ -41,13 +50,16 @@ $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE).lef.stamp
 	$(call layout,$(TILE_ABSTRACT_SCRIPT),$(TILE_BUILD)/$(TILE).lef.log)
 
 $(addsuffix .stamp,$(TILE_ABSTRACT_LIBS)): $(TILE_BUILD)/$(TILE)_%.lib.stamp: $(TILE_VIEW_INPUTS) FORCE
-	@$(call stamp,$@,$(TILE_VIEW_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(call corner_liberty,$*))
+	@$(call stamp,$@,$(TILE_VIEW_INPUTS),$(LAYOUT_VERSION) $(THREADS) $(call corner_liberty,$*) \
+	    $(TILE_VIEW_CONSTRAINTS) $(TILE_VIEW_LEFT_OUT))
 
 $(TILE_BUILD)/$(TILE)_%.lib: export IN_DB := $(TILE_ABSTRACT_DB)
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_LIB = $@
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_SDC = $(TILE_BUILD)/$(TILE)_$*.sdc
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_SPEF = $(TILE_SPEF)
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_CORNER = $*
+$(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_CONSTRAINTS = $(TILE_VIEW_CONSTRAINTS)
+$(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_LEFT_OUT = $(TILE_VIEW_LEFT_OUT)
 $(TILE_ABSTRACT_LIBS): $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE)_%.lib.stamp
 	LIBERTY_FILES="$(call corner_liberty,$*)" $(call layout,$(TILE_ABSTRACT_SCRIPT),$(TILE_BUILD)/$(TILE)_$*.lib.log)
 

@@ -2,11 +2,15 @@
 # parent's tree balances the block by them and the port budgets count from the mean arrival
 # at the port registers. Both arcs are therefore written again as the mean early and late
 # arrival at those registers, without derates like the model's delay arcs, because the
-# parent applies its own.
-proc write_port_latency {library clock_port} {
+# parent applies its own. Test inputs that reach every scan flop can be left out, so that a
+# view with them free gives the insertion delay of the functional port registers.
+proc write_port_latency {library clock_port {left_out {}}} {
+  foreach name $left_out {
+    if {[get_ports -quiet $name] eq ""} { error "no input $name to leave out of the port registers" }
+  }
   set inputs {}
   foreach port [all_inputs] {
-    if {$port ne $clock_port} { lappend inputs $port }
+    if {$port ne $clock_port && [get_full_name $port] ni $left_out} { lappend inputs $port }
   }
   set flops [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {

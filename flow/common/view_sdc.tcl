@@ -20,8 +20,16 @@ proc view_sdc_text {sdc} {
     return $text
 }
 
-proc write_view_sdc {sdc copy} {
+# A view can also leave out lines of the constraints, named exactly, such as a case analysis
+# that would take a test input's arcs out of the model.
+proc write_view_sdc {sdc copy {dropped {}}} {
     set text [view_sdc_text $sdc]
+    foreach line $dropped {
+        set lines [split $text \n]
+        set found [lsearch -all -exact $lines $line]
+        if {[llength $found] != 1} { error "$sdc: [llength $found] lines read '$line', expected one" }
+        set text [join [lreplace $lines $found $found] \n]
+    }
     set channel [open $copy w]
     puts -nonewline $channel $text
     close $channel

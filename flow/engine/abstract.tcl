@@ -9,7 +9,8 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   source $::env(VIEW_HOOKS)
   source flow/common/view_sdc.tcl
   source flow/common/port_latency.tcl
-  write_view_sdc $::env(ENGINE_SDC) $::env(ABSTRACT_SDC)
+  set dropped [lsearch -all -inline -not -exact [split $::env(ABSTRACT_DROPPED) \n] {}]
+  write_view_sdc $::env(ABSTRACT_CONSTRAINTS) $::env(ABSTRACT_SDC) $dropped
 
   # parasitics before the constraints, because the port delays take their reference
   # register from the clock arrivals when the constraints are read
@@ -25,5 +26,5 @@ if {[info exists ::env(ABSTRACT_LIB)]} {
   set library $::env(ABSTRACT_LIB)
   write_timing_model -library_name $::env(DESIGN)_$::env(ABSTRACT_CORNER) $library
 
-  write_port_latency $library [get_ports clk]
+  write_port_latency $library [get_ports clk] $::env(ABSTRACT_LEFT_OUT)
 }

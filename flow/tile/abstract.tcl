@@ -9,7 +9,7 @@ if {[info exists env(ABSTRACT_LIB)]} {
     source $env(VIEW_HOOKS)
     source flow/common/view_sdc.tcl
     source flow/common/port_latency.tcl
-    write_view_sdc $env(SDC_FILE) $env(ABSTRACT_SDC)
+    write_view_sdc $env(ABSTRACT_CONSTRAINTS) $env(ABSTRACT_SDC)
 
     # parasitics before the constraints, because the port delays take their reference
     # register from the clock arrivals when the constraints are read
@@ -23,5 +23,5 @@ if {[info exists env(ABSTRACT_LIB)]} {
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     write_timing_model -library_name $env(DESIGN)_$env(ABSTRACT_CORNER) $env(ABSTRACT_LIB)
-    write_port_latency $env(ABSTRACT_LIB) [get_ports clk]
+    write_port_latency $env(ABSTRACT_LIB) [get_ports clk] $env(ABSTRACT_LEFT_OUT)
 }
