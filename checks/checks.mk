@@ -51,23 +51,52 @@ scan-shift-tile-fault: $(TILE_BUILD)/6_place.odb
 	$(call check_fails,tile_shift_top,$(SCAN_BENCH) checks/scan_shift/tile_shift_top.v \
 	    $(SCAN_BUILD)/mac_tile_cut.v $(CELL_MODELS),$(SCAN_BUILD)/mac_tile_cut.log,^scan shift: chain [0-9]+ broken)
 
-# the engine with its top chains stitched, around the placed tile
-ENGINE_SCAN_NETLIST ?= $(ENGINE_STITCHED)
+# The released engine: its netlist after the metal fix, around the routed tile. The top's chains
+# are those that the base layout was stitched with. A trace of both netlists must find every
+# chain in its listed order, and the scan enable port on every scan flop, clock gate and tile.
+# These targets build no layout, so a missing input fails.
+ENGINE_SCAN_NETLIST ?= $(ENGINE_FINAL).v
 ENGINE_SCAN_CHAINS ?= $(ENGINE_CHAINS)
-ENGINE_SCAN_TILE ?= $(TILE_BUILD)/6_place.v
+ENGINE_SCAN_TILE ?= $(TILE_BUILD)/9_final.v
+ENGINE_SCAN_TILE_CHAINS ?= $(TILE_BUILD)/scan_chains.txt
+ENGINE_SCAN_FILES = $(SCAN_BENCH) checks/scan_shift/engine_shift_top.v $(SCAN_BUILD)/mac_tile_final.v $(CELL_MODELS)
 
-scan-shift-engine: $(TILE_BUILD)/6_place.odb
-	@for file in $(ENGINE_SCAN_NETLIST) $(ENGINE_SCAN_CHAINS); do \
-	    test -f $$file || { echo "scan shift: no engine netlist with stitched top chains ($$file)"; exit 1; }; done
+engine_trace = python3 checks/scan_shift/netlist_chains.py --netlist $(1) --netlist $(SCAN_BUILD)/mac_tile_final.v \
+    --models $(CELL_MODELS) --top $(ENGINE) --chains $(ENGINE_SCAN_CHAINS) \
+    --first-port $$(($(ENGINE_TILES) * $(TILE_CHAINS))) --block $(TILE) --block-chains $(ENGINE_SCAN_TILE_CHAINS) \
+    --blocks $(ENGINE_TILES)
+
+.PHONY: scan-shift-engine-inputs scan-shift-engine-fault
+scan-shift-engine-inputs:
+	@for file in $(ENGINE_SCAN_NETLIST) $(ENGINE_SCAN_CHAINS) $(ENGINE_SCAN_TILE) $(ENGINE_SCAN_TILE_CHAINS); do \
+	    test -f $$file || { echo "scan shift: $$file not found, build the layout first"; exit 1; }; done
 	mkdir -p $(SCAN_BUILD)
 	awk -v tiles=$(ENGINE_TILES) -v tile_chains=$(TILE_CHAINS) -v top_chains=$(TOP_CHAINS) \
 	    -v tile_flops=$(call scan_flops,$(ENGINE_SCAN_TILE)) -v top_flops=$(call scan_flops,$(ENGINE_SCAN_NETLIST)) \
-	    -f checks/scan_shift/chain_lengths.awk $(TILE_BUILD)/scan_chains.txt $(ENGINE_SCAN_CHAINS) \
+	    -f checks/scan_shift/chain_lengths.awk $(ENGINE_SCAN_TILE_CHAINS) $(ENGINE_SCAN_CHAINS) \
 	    > $(SCAN_BUILD)/dcn_engine.lengths
-	$(call cell_copy,$(ENGINE_SCAN_TILE),$(SCAN_BUILD)/mac_tile.v)
+	$(call cell_copy,$(ENGINE_SCAN_TILE),$(SCAN_BUILD)/mac_tile_final.v)
 	$(call cell_copy,$(ENGINE_SCAN_NETLIST),$(SCAN_BUILD)/dcn_engine.v)
-	$(call check_passes,engine_shift_top,$(SCAN_BENCH) checks/scan_shift/engine_shift_top.v \
-	    $(SCAN_BUILD)/dcn_engine.v $(SCAN_BUILD)/mac_tile.v $(CELL_MODELS),$(SCAN_BUILD)/dcn_engine.log)
+	$(call engine_trace,$(SCAN_BUILD)/dcn_engine.v)
+
+scan-shift-engine: scan-shift-engine-inputs
+	$(call check_passes,engine_shift_top,$(ENGINE_SCAN_FILES) $(SCAN_BUILD)/dcn_engine.v,$(SCAN_BUILD)/dcn_engine.log)
+
+# Both the simulation and the trace must fail on an engine whose tile 00 loses its scan enable:
+# the input of the spare buffer that the metal fix put on that pin is tied low.
+ENGINE_SCAN_FAULT_NET := metal_fix_scan_en_tile_00
+ENGINE_SCAN_FAULT_TRACE := u_tile_00 pin scan_en: tied
+
+scan-shift-engine-fault: scan-shift-engine-inputs
+	sed -zE "s/\.A\([^)]*\)(,\s*\.Y\($(ENGINE_SCAN_FAULT_NET)\))/.A(1'b0)\1/" $(SCAN_BUILD)/dcn_engine.v \
+	    > $(SCAN_BUILD)/dcn_engine_cut.v
+	$(call changed,$(SCAN_BUILD)/dcn_engine.v,$(SCAN_BUILD)/dcn_engine_cut.v)
+	$(call check_fails,engine_shift_top,$(ENGINE_SCAN_FILES) $(SCAN_BUILD)/dcn_engine_cut.v, \
+	    $(SCAN_BUILD)/dcn_engine_cut.log,^scan shift: chain [0-9]+ broken \(tile 00 chain [0-9]\))
+	if $(call engine_trace,$(SCAN_BUILD)/dcn_engine_cut.v) > $(SCAN_BUILD)/dcn_engine_cut.trace 2>&1; then \
+	    cat $(SCAN_BUILD)/dcn_engine_cut.trace; echo "the netlist trace passed a faulty design"; exit 1; fi; \
+	grep -F '$(ENGINE_SCAN_FAULT_TRACE)' $(SCAN_BUILD)/dcn_engine_cut.trace || { cat $(SCAN_BUILD)/dcn_engine_cut.trace; \
+	    echo "$(SCAN_BUILD)/dcn_engine_cut.trace: failed, but not with $(ENGINE_SCAN_FAULT_TRACE)"; exit 1; }
 
 # reset from an unknown state
 RESET_BUILD := $(CHECKS_BUILD)/reset_x

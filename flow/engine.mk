@@ -52,7 +52,7 @@ ENGINE_HOLD_MARGIN ?= 20
 # stops the flow.
 ENGINE_OVERFLOW_LIMIT ?= 5
 
-# the top's stitched netlist and chain list, for the scan shift check
+# the top's stitched netlist and chain list; the scan shift check reads the chain list
 ENGINE_STITCHED := $(ENGINE_BASE_BUILD)/scan_stitched.v
 ENGINE_CHAINS := $(ENGINE_BASE_BUILD)/scan_chains.txt
 

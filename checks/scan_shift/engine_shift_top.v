@@ -15,8 +15,10 @@ module engine_shift_top;
   wire [CHAINS-1:0] scan_out;
 
   scan_shift_bench #(
-    .CHAINS  (CHAINS),
-    .LENGTHS (LENGTHS)
+    .CHAINS      (CHAINS),
+    .LENGTHS     (LENGTHS),
+    .TILES       (TILES),
+    .TILE_CHAINS (TILE_CHAINS)
   ) u_bench (
     .clk      (clk),
     .scan_en  (scan_en),

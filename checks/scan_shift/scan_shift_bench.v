@@ -5,7 +5,9 @@ module scan_shift_bench #(
   parameter LENGTHS = "chain_lengths.hex",
   parameter MAX_LENGTH = 1024,
   parameter EXTRA = 64,
-  parameter SEED = 1
+  parameter SEED = 1,
+  parameter TILES = 0,
+  parameter TILE_CHAINS = 1
 ) (
   output reg               clk,
   output wire              scan_en,
@@ -90,8 +92,15 @@ module scan_shift_bench #(
     errors = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (mismatches[chain] != 0) begin
-        $display("scan shift: chain %0d broken, %0d of %0d bits wrong", chain, mismatches[chain],
-                 cycles - length[chain]);
+        if (chain < TILES * TILE_CHAINS)
+          $display("scan shift: chain %0d broken (tile %02d chain %0d), %0d of %0d bits wrong", chain,
+                   chain / TILE_CHAINS, chain % TILE_CHAINS, mismatches[chain], cycles - length[chain]);
+        else if (TILES > 0)
+          $display("scan shift: chain %0d broken (top chain %0d), %0d of %0d bits wrong", chain,
+                   chain - TILES * TILE_CHAINS, mismatches[chain], cycles - length[chain]);
+        else
+          $display("scan shift: chain %0d broken, %0d of %0d bits wrong", chain, mismatches[chain],
+                   cycles - length[chain]);
         errors = errors + 1;
       end
     end
