@@ -150,6 +150,7 @@ include flow/abstract.mk
 include flow/engine.mk
 include checks/timing.mk
 include flow/engine_abstract.mk
+include flow/antenna.mk
 include checks/models.mk
 include checks/array.mk
 include checks/drc.mk
@@ -205,7 +206,7 @@ floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
 # project's own checks and the hand-off folder; every step runs, and the target fails at the
 # end if any of them failed; SIGNOFF_ARGS adds options, such as --record
 .PHONY: signoff
-SIGNOFF_STEPS := tile-gds tile-abstract engine-synth engine-gds engine-abstract
+SIGNOFF_STEPS := tile-gds tile-abstract engine-synth engine-gds engine-abstract antenna-views
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
     flat-timing clock-targets path-classes edge-classes edge-classes-fault model-check model-check-fault model-check-tile \
     model-check-tile-fault array-check array-check-fault views-unchanged views-unchanged-fault \
