@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Two LEF views of a macro are equal when every statement is, apart from the obstructions
-on the layers that a metal-only change may redraw, which are counted and listed."""
+on the layers that a metal-only change may redraw, which are counted and listed, and from
+the pin statements that the first view may add, which are counted."""
 import argparse
 import re
 import sys
+from collections import Counter
 
 
-def sections(path):
+def sections(text, path):
     """{key: text}: the header, each pin, and the obstructions of each layer."""
-    with open(path) as channel:
-        text = channel.read()
     found = {}
     obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.S | re.M)
     rest = text
@@ -31,19 +31,75 @@ def sections(path):
     return found
 
 
+def split_added(path, keywords):
+    """(text, {pin: Counter of statements}, pin count): the view without the statements of
+    these keywords that stand in a pin ahead of its first PORT. Such a statement anywhere
+    else stays in the text, so that it counts as a difference."""
+    with open(path) as channel:
+        lines = channel.readlines()
+    pattern = re.compile(r"^\s*(" + "|".join(map(re.escape, keywords)) + r")\s+[0-9.eE+-]+\s*;\s*$")
+    kept = []
+    added = {}
+    pins = 0
+    pin = None
+    ported = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"] and pin is None and len(words) == 2:
+            pin = words[1]
+            ported = False
+            pins += 1
+        elif pin and words[:2] == ["END", pin]:
+            pin = None
+        elif pin and words[:1] == ["PORT"]:
+            ported = True
+        elif keywords and pin and not ported and pattern.match(line):
+            added.setdefault(pin, Counter())[" ".join(words)] += 1
+            continue
+        kept.append(line)
+    return "".join(kept), added, pins
+
+
+def first_difference(changed, base):
+    changed_lines = changed.splitlines()
+    base_lines = base.splitlines()
+    for number, (new, old) in enumerate(zip(changed_lines, base_lines), 1):
+        if new != old:
+            return f"line {number} of the text without added statements"
+    return f"length ({len(changed_lines)} against {len(base_lines)} lines without added statements)"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("changed")
     parser.add_argument("base")
     parser.add_argument("--redrawn", nargs="*", default=[], help="layers whose obstructions may differ")
+    parser.add_argument("--added", nargs="*", default=[], help="pin statements that the changed view may add")
+    parser.add_argument("--exact", action="store_true", help="apart from the added statements, equal byte for byte")
     arguments = parser.parse_args()
+    if arguments.exact and arguments.redrawn:
+        parser.error("--exact takes no redrawn layers")
     try:
-        changed = sections(arguments.changed)
-        base = sections(arguments.base)
+        changed_text, changed_added, pins = split_added(arguments.changed, arguments.added)
+        base_text, base_added, _ = split_added(arguments.base, arguments.added)
+        changed = {} if arguments.exact else sections(changed_text, arguments.changed)
+        base = {} if arguments.exact else sections(base_text, arguments.base)
     except (OSError, ValueError) as error:
         print(f"LEF changed: cannot read: {error}")
         return 1
+
+    # added statements: each kind at most once in a pin, and none of the base's lost
     faults = []
+    for pin in sorted(set(changed_added) | set(base_added)):
+        new = changed_added.get(pin, Counter())
+        old = base_added.get(pin, Counter())
+        if old - new:
+            faults.append(f"PIN {pin} lost {', '.join(sorted(old - new))}")
+        if len({statement.split()[0] for statement in new}) != sum(new.values()):
+            faults.append(f"PIN {pin} repeats a statement")
+    if arguments.exact and changed_text != base_text:
+        faults.append(first_difference(changed_text, base_text))
+
     redrawn = []
     for key in sorted(set(changed) | set(base)):
         if changed.get(key) == base.get(key):
@@ -54,13 +110,26 @@ def main():
             redrawn.append(f"{key[4:]}: {len(new - old)} of {len(new)} rectangles redrawn")
         else:
             faults.append(key)
-    pins = sum(1 for key in changed if key.startswith("PIN "))
     if faults:
         print(f"LEF changed: {arguments.changed} differs from {arguments.base} in {len(faults)} statements, "
               f"first {faults[0]}")
         return 1
+
+    added = Counter()
+    for pin in changed_added:
+        for statement in changed_added[pin] - base_added.get(pin, Counter()):
+            added[statement.split()[0]] += 1
+    bare = pins - len(changed_added)
+    extra = ", ".join(f"{keyword} added on {added[keyword]} pins" for keyword in arguments.added)
+    if arguments.added:
+        extra = f"; {extra}, {bare} pins without them, supply pins included"
+    if arguments.exact:
+        print(f"LEF unchanged: {arguments.changed} equals {arguments.base} byte for byte but for the "
+              f"added statements, in {pins} pins{extra}")
+        return 0
     print(f"LEF unchanged: {arguments.changed} equals {arguments.base} in its outline, {pins} pins and "
-          f"every other statement" + (f"; obstructions redrawn on {', '.join(redrawn)}" if redrawn else ""))
+          f"every other statement" + (f"; obstructions redrawn on {', '.join(redrawn)}" if redrawn else "")
+          + extra)
     return 0
 
 
