@@ -25,7 +25,9 @@ define handoff_readme
 Hand-off views of mac_tile and dcn_engine, one folder for each level:
 
   LEVEL.gds               layout, the engine's with the tiles merged
-  LEVEL.lef               abstract view
+  LEVEL.lef               abstract view, with the gate and diffusion area on each signal
+                          pin's net inside the level (ANTENNAGATEAREA, ANTENNADIFFAREA),
+                          written by flow/common/antenna_lef.py from the routed layout
   LEVEL_ss.lib, _tt, _ff  timing models at SS, TT and FF; the engine's are of functional
                           mode, the tile's serve both modes
   dcn_engine_shift_ss.lib, _tt, _ff
@@ -55,10 +57,10 @@ the sessions that wrote the netlists and constraints.
 endef
 
 handoff: private export HANDOFF_README = $(handoff_readme)
-handoff: tile-gds tile-abstract engine-gds $(ENGINE_ABSTRACT_TARGET)
+handoff: tile-gds tile-abstract engine-gds $(ENGINE_ABSTRACT_TARGET) antenna-views
 	rm -rf $(HANDOFF_BUILD)
-	$(call handoff_level,$(TILE),$(TILE_BUILD)/9_final,$(TILE_GDS),$(TILE_LEF),$(TILE_ABSTRACT_LIBS),$(TILE_SPEF))
-	$(call handoff_level,$(ENGINE),$(ENGINE_FINAL),$(ENGINE_BUILD)/$(ENGINE).gds,$(ENGINE_LEF),$(HANDOFF_ENGINE_LIBERTY),$(ENGINE_SPEF),$(HANDOFF_ENGINE_SHIFT_LIBERTY))
+	$(call handoff_level,$(TILE),$(TILE_BUILD)/9_final,$(TILE_GDS),$(TILE_ANTENNA_LEF),$(TILE_ABSTRACT_LIBS),$(TILE_SPEF))
+	$(call handoff_level,$(ENGINE),$(ENGINE_FINAL),$(ENGINE_BUILD)/$(ENGINE).gds,$(ENGINE_ANTENNA_LEF),$(HANDOFF_ENGINE_LIBERTY),$(ENGINE_SPEF),$(HANDOFF_ENGINE_SHIFT_LIBERTY))
 	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_BUILD)/README.txt
 	python3 checks/array/pin_order.py $(ENGINE_LEF) --out $(HANDOFF_PIN_ORDER)
 	python3 -m docutils --halt=warning $(HANDOFF_PIN_ORDER) /dev/null

@@ -30,7 +30,7 @@ reason = "the register-block reset erratum of release 1.1 and the tiles' scan en
 
 [[macro]]
 name = "mac_tile"
-lef = "build/mac_tile/mac_tile.lef"
+lef = "build/mac_tile/mac_tile.antenna.lef"
 gds = "build/mac_tile/mac_tile.gds"
 lib = { slow = "build/mac_tile/mac_tile_ss.lib", typical = "build/mac_tile/mac_tile_tt.lib", fast = "build/mac_tile/mac_tile_ff.lib" }
 
