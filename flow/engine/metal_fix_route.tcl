@@ -38,6 +38,15 @@ foreach line [split [read $channel] "\n"] {
         }
         $iterm disconnect
       }
+
+      # An engine pin on the frozen layers is reached through its stack alone; routed to as
+      # well, it got a second via stack beside the first.
+      if {$inst_name eq "-"} {
+        foreach bterm [$net getBTerms] {
+          puts "metal fix: $net_name reaches engine pin [$bterm getName] through its stack"
+          $bterm disconnect
+        }
+      }
       set bterm [odb::dbBTerm_create $net ${net_name}_stack_[incr stacks]]
       $bterm setIoType OUTPUT
       $bterm setSigType SIGNAL
