@@ -105,3 +105,56 @@ path-classes:
 	    } > $(FLAT_BUILD)/classes/$(level).txt || failed="$$failed $(level).txt";) \
 	if [ -n "$$failed" ]; then echo "FAIL path classes:$$failed"; exit 1; fi; \
 	echo "PASS path classes: $(foreach level,$(CLASS_LEVELS),$(FLAT_BUILD)/classes/$(level).txt)"
+
+# slew and load on every net of the flat engine at SS against the cells' and the constraints'
+# limits, and each tile input's flat slew against the one that the tile's own constraints give it
+.PHONY: flat-electrical flat-electrical-fault
+ELECTRICAL_NETLIST ?= $(FLAT_ENGINE_FINAL).v
+ELECTRICAL_SPEF ?= $(FLAT_ENGINE_FINAL).rcx.spef
+ELECTRICAL_MODES := func shift
+ELECTRICAL_SESSIONS := $(foreach kind,tile_assumed flat tile,$(addprefix $(kind)_,$(ELECTRICAL_MODES)))
+
+# Another layout's parasitics are extracted where ELECTRICAL_SPEF names them, once. The rule
+# has no prerequisites, because those of the tile's LEF would rebuild the tile.
+ifneq ($(ELECTRICAL_SPEF),$(ENGINE_FINAL).rcx.spef)
+flat-electrical: $(ELECTRICAL_SPEF)
+$(ELECTRICAL_SPEF):
+	mkdir -p $(dir $@)
+	$(call extract,$(FLAT_ENGINE_FINAL).def,$@,$(TILE_LEF))
+endif
+
+# $(call electrical_tile,NAME,MODE[,EXPORTS]) times the tile alone with its own constraints
+electrical_tile = ( export FLAT_MODE=$(2); \
+    $(call flat_run,checks/flat/tile_input_slew.tcl,$(1),SS,constraints/$(TILE)/$(2).sdc,$(class_tile) $(3)) )
+
+# $(call electrical_check,FOLDER,NETLIST) runs every session of the check in FOLDER under
+# FLAT_BUILD, the summary last
+electrical_check = mkdir -p $(FLAT_BUILD)/$(1); rm -f $(FLAT_BUILD)/$(1)/summary.txt; failed=""; \
+    $(foreach mode,$(ELECTRICAL_MODES),$(call electrical_tile,$(1)/tile_assumed_$(mode),$(mode)) \
+        || failed="$$failed tile_assumed_$(mode)";) \
+    $(foreach mode,$(ELECTRICAL_MODES),( export FLAT_MODE=$(mode); \
+        $(call flat_run,checks/flat/flat_electrical.tcl,$(1)/flat_$(mode),SS,$(FLAT_SDC_$(mode)),export \
+        FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(ELECTRICAL_SPEF);) ) || failed="$$failed flat_$(mode)";) \
+    $(foreach mode,$(ELECTRICAL_MODES),$(call electrical_tile,$(1)/tile_$(mode),$(mode),export \
+        TILE_ASSUMED=$(FLAT_BUILD)/$(1)/tile_assumed_$(mode).result \
+        FLAT_PIN_SLEWS=$(FLAT_BUILD)/$(1)/flat_$(mode).result \
+        $(if $(filter $(mode),$(lastword $(ELECTRICAL_MODES))),ELECTRICAL_SUMMARY=$(FLAT_BUILD)/$(1)/summary.txt \
+        ELECTRICAL_RESULTS="$(foreach session,$(ELECTRICAL_SESSIONS),$(FLAT_BUILD)/$(1)/$(session).result)");) \
+        || failed="$$failed tile_$(mode)";) \
+    test -s $(FLAT_BUILD)/$(1)/summary.txt || echo "FAIL flat electrical: no summary, failed sessions:$$failed"; \
+    test -z "$$failed" && grep -q '^PASS' $(FLAT_BUILD)/$(1)/summary.txt
+
+flat-electrical:
+	$(call electrical_check,electrical,$(ELECTRICAL_NETLIST))
+
+# the check must fail on tile 00's scan_en with the BUFx2 that drives it swapped for the
+# weakest buffer in a copy of the engine's netlist
+ELECTRICAL_FAULT_DRIVER := spare_07_buffer_1
+flat-electrical-fault:
+	mkdir -p $(FLAT_BUILD)/fault
+	sed 's/^ BUFx2_ASAP7_75t_R $(ELECTRICAL_FAULT_DRIVER) / HB1xp67_ASAP7_75t_R $(ELECTRICAL_FAULT_DRIVER) /' \
+	    $(ELECTRICAL_NETLIST) > $(FLAT_BUILD)/fault/electrical.v
+	$(call changed,$(ELECTRICAL_NETLIST),$(FLAT_BUILD)/fault/electrical.v)
+	if ( $(call electrical_check,fault/electrical,$(FLAT_BUILD)/fault/electrical.v) ); \
+	    then echo "the flat electrical check passed a weak driver on u_tile_00/scan_en"; exit 1; fi
+	grep -q '^FAIL flat electrical: .*u_tile_00/scan_en over the slew limit' $(FLAT_BUILD)/fault/electrical/summary.txt
