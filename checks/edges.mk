@@ -10,13 +10,21 @@ EDGE_ANALYSES := old new flat
 EDGE_FAULT = $(EDGE_BUILD)/fault
 EDGE_VIEWS_fault = $(EDGE_FAULT)/$(TILE)
 EDGE_VIEWS_missing = $(EDGE_FAULT)/missing
+EDGE_VIEWS_scan_en = $(EDGE_FAULT)/scan_en/$(TILE)
 EDGE_SESSIONS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+EDGE_CAUSES := checks/flat/edge_causes.txt
+
+# The 1.2 views were written in functional mode with scan_en held at 0, so they have no arc
+# on it, and scan_en into tile has no path with them. The session checks that the view
+# indeed has none.
+EDGE_UNARCED_old := scan_en
 
 edge_lower = $(subst S,s,$(subst F,f,$(1)))
 
 # $(call edge_exports,ANALYSIS,CORNER)
 edge_exports = export FLAT_TOP_SPEF=$(EDGE_TOP_SPEF) FLAT_TILE_SPEF=$(EDGE_TILE_SPEF) \
-    FLAT_TILE_LIBERTY=$(if $(filter flat,$(1)),,$(EDGE_VIEWS_$(1))_$(call edge_lower,$(2)).lib);
+    FLAT_TILE_LIBERTY=$(if $(filter flat,$(1)),,$(EDGE_VIEWS_$(1))_$(call edge_lower,$(2)).lib) \
+    FLAT_EDGE_UNARCED="$(EDGE_UNARCED_$(1))";
 
 # $(call edge_run,NAME,MODE,CORNER,CHECK,SDC,EXPORTS) runs one session and notes its time
 edge_run = ( export FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_CHECKS=$(4); start=$$(date +%s); \
@@ -41,18 +49,19 @@ edge-classes:
 	$(foreach analysis,$(EDGE_ANALYSES),$(foreach session,$(EDGE_SESSIONS),$(call edge_session,$(analysis),$(session)) \
 	    || failed="$$failed $(analysis)/$(call flat_name,$(session))";)) \
 	if ! sha256sum --check --quiet $(EDGE_BUILD)/inputs.txt; then echo "FAIL edge classes: inputs changed during the run"; exit 1; fi; \
-	if tclsh checks/flat/edge_summary.tcl $(EDGE_BUILD) "$(EDGE_SESSIONS)" > $(EDGE_BUILD)/summary.txt; then \
-	    { echo; echo "Inputs"; sed 's/^/  /' $(EDGE_BUILD)/inputs.txt; } >> $(EDGE_BUILD)/summary.txt; \
-	    cat $(EDGE_BUILD)/summary.txt; \
-	else rm -f $(EDGE_BUILD)/summary.txt; failed="$$failed summary"; fi; \
+	tclsh checks/flat/edge_summary.tcl $(EDGE_BUILD) "$(EDGE_SESSIONS)" $(EDGE_CAUSES) > $(EDGE_BUILD)/summary.txt 2>&1 \
+	    || failed="$$failed summary"; \
+	{ echo; echo "Inputs"; sed 's/^/  /' $(EDGE_BUILD)/inputs.txt; } >> $(EDGE_BUILD)/summary.txt; \
+	cat $(EDGE_BUILD)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "FAIL edge classes:$$failed"; exit 1; fi; \
 	echo "PASS edge classes: $(EDGE_BUILD)/summary.txt"
 
-# The check must fail on a tile view at SS without its setup arcs, on a missing view, on
-# port delays counted from a register away from the top's mean, and on an empty folder of
-# results.
+# The check must fail on a tile view at SS without its setup arcs, on one without the setup
+# arcs of scan_en alone, on a missing view, on port delays counted from a register away from
+# the top's mean, on an empty folder of results, and on a recorded cause whose split is not
+# the one measured.
 edge-classes-fault:
-	mkdir -p $(EDGE_FAULT)
+	mkdir -p $(EDGE_FAULT)/scan_en
 	awk '/^ *timing\(\) *\{/ { group = $$0 "\n"; depth = 1; next } \
 	    depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
 	    if (!depth && group !~ /timing_type : setup_rising;/) printf "%s", group; next } { print }' \
@@ -69,7 +78,25 @@ edge-classes-fault:
 	    then echo "the check passed port delays counted from a late register"; exit 1; fi
 	grep '^reference moved' $(EDGE_FAULT)/late_reference.log
 	grep -q '^FAIL edges/fault/late_reference: the constraints count core_clk from ' $(EDGE_FAULT)/late_reference.log
+	awk '/^ *pin\("scan_en"\) *\{/ { inside = 1 } \
+	    inside && /^ *timing\(\) *\{/ { group = $$0 "\n"; depth = 1; next } \
+	    depth { group = group $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	    if (!depth && group !~ /timing_type : setup_rising;/) printf "%s", group; next } \
+	    inside && /^    \}/ { inside = 0 } { print }' \
+	    $(EDGE_VIEWS_new)_ss.lib > $(EDGE_FAULT)/scan_en/$(TILE)_ss.lib
+	$(call changed,$(EDGE_VIEWS_new)_ss.lib,$(EDGE_FAULT)/scan_en/$(TILE)_ss.lib)
+	test $$(grep -c 'timing_type : setup_rising;' $(EDGE_VIEWS_new)_ss.lib) = \
+	    $$(( $$(grep -c 'timing_type : setup_rising;' $(EDGE_FAULT)/scan_en/$(TILE)_ss.lib) + 1 ))
+	if $(call edge_run,edges/fault/no_scan_en_setup,shift,SS,setup,$(FLAT_SDC_shift),$(call edge_exports,scan_en,SS)); \
+	    then echo "the check passed a tile view without the setup arc of scan_en"; exit 1; fi
+	grep -q '^FAIL edges/fault/no_scan_en_setup: no setup path in scan_en into tile$$' $(EDGE_FAULT)/no_scan_en_setup.log
 	mkdir -p $(EDGE_FAULT)/empty
-	if tclsh checks/flat/edge_summary.tcl $(EDGE_FAULT)/empty "$(EDGE_SESSIONS)"; \
+	if tclsh checks/flat/edge_summary.tcl $(EDGE_FAULT)/empty "$(EDGE_SESSIONS)" $(EDGE_CAUSES); \
 	    then echo "the summary passed an empty folder"; exit 1; fi
+	awk '!/^#/ { for (field = 1; field <= NF; field++) if ($$field ~ /^[-+]?[0-9.]+$$/) { \
+	    $$field = sprintf("%+.1f", $$field + 1); break } } { print }' $(EDGE_CAUSES) > $(EDGE_FAULT)/causes.txt
+	$(call changed,$(EDGE_CAUSES),$(EDGE_FAULT)/causes.txt)
+	if tclsh checks/flat/edge_summary.tcl $(EDGE_BUILD) "$(EDGE_SESSIONS)" $(EDGE_FAULT)/causes.txt \
+	    > $(EDGE_FAULT)/causes.log 2>&1; then echo "the summary passed a cause recorded with another gap"; exit 1; fi
+	grep -q '^FAIL edge summary: .*: the cause in $(EDGE_FAULT)/causes.txt is recorded for gap' $(EDGE_FAULT)/causes.log
 	echo "PASS edge classes fault"

@@ -2,14 +2,29 @@ source [file join [file dirname [info script]] read_flat.tcl]
 
 set check $::env(FLAT_CHECKS)
 set side [dict get {setup max hold min} $check]
-set session $::env(FLAT_MODE)_$::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set session ${mode}_$::env(FLAT_CORNER)
 set view [expr {$hierarchical ? "hierarchical" : "flat"}]
 
 proc ps {seconds} { sta::time_sta_ui $seconds }
 
+# In shift the scan pins carry classes of their own, and the data classes take the other pins.
+set scan_classes [dict create]
+if {$mode eq "shift"} {
+    set scan_classes {
+        scan_en {{scan_en into tile} input} scan_in {{scan_in into tile} input} scan_out {{scan_out from tile} output}
+    }
+}
+set classes [concat [lmap {name entry} $scan_classes { lindex $entry 0 }] {{top into tile} {tile into top} {tile into tile}}]
+
+proc base_name {local} { regsub {\[[0-9]+\]$} $local "" }
+
 # tile edge pins by name, the clock apart
 set edge_inputs {}
 set edge_outputs {}
+set data_inputs {}
+set data_outputs {}
+set class_pins [dict create]
 set edge_pins [dict create]
 set edge_names [dict create]
 foreach pin [get_pins -of_objects $tiles] {
@@ -22,11 +37,41 @@ foreach pin [get_pins -of_objects $tiles] {
         output { lappend edge_outputs $pin }
         default { flat_fail "$name is an $direction pin" }
     }
+    set base [base_name $local]
+    if {[dict exists $scan_classes $base]} {
+        lassign [dict get $scan_classes $base] class expected
+        if {$direction ne $expected} { flat_fail "$name is an $direction pin of $class" }
+        dict lappend class_pins $class $pin
+    } elseif {$direction eq "input"} {
+        lappend data_inputs $pin
+    } else {
+        lappend data_outputs $pin
+    }
     dict set edge_pins $local direction $direction
     dict lappend edge_pins $local pins $pin
     dict set edge_names $name 1
 }
 if {![llength $edge_inputs] || ![llength $edge_outputs]} { flat_fail "no tile edge pins" }
+dict for {base entry} $scan_classes {
+    if {![dict exists $class_pins [lindex $entry 0]]} { flat_fail "no tile pin $base" }
+}
+
+# Pins that the tile's view is known to have no arc on, such as scan_en in a view of
+# functional mode, leave their class without a path. The view must bear that out.
+set unarced {}
+if {[info exists ::env(FLAT_EDGE_UNARCED)]} { set unarced $::env(FLAT_EDGE_UNARCED) }
+if {[llength $unarced]} {
+    if {!$hierarchical} { flat_fail "pins without arcs are named for a session without a tile view" }
+    set tile_cell [get_lib_cells -quiet */$::env(FLAT_TILE_MODULE)]
+    if {[llength $tile_cell] != 1} { flat_fail "[llength $tile_cell] library cells $::env(FLAT_TILE_MODULE)" }
+    foreach arc_set [$tile_cell timing_arc_sets] {
+        foreach port [list [$arc_set from] [$arc_set to]] {
+            if {[base_name [get_name $port]] in $unarced} {
+                flat_fail "$tile_view has a [$arc_set role] arc on [get_name $port]"
+            }
+        }
+    }
+}
 
 # startpoints of the top: its registers and every input port but the clocks' own
 set clock_ports {}
@@ -42,7 +87,7 @@ foreach port [all_inputs] {
 }
 
 # class of a path by the level of its startpoint and endpoint
-proc path_class {end} {
+proc level_class {end} {
     set from [flop_level [get_full_name [get_property $end startpoint]]]
     set to [flop_level [get_full_name [get_property $end endpoint]]]
     if {$from eq "top"} { return [expr {$to eq "top" ? "" : "top into tile"}] }
@@ -61,13 +106,21 @@ proc launch_pin {end} {
 # The timer deletes the paths of one query when it runs the next, and the points of the
 # 1024th to 2047th path of a query can't be read. The worst path of each class is therefore
 # found again on its own, from its launch pin to its endpoint, before it is taken apart.
-proc worst_paths {args} {
+# A scan class takes every path of its query, which must cross the edge its way.
+proc worst_paths {scan_class args} {
     set worst [dict create]
     foreach end [find_timing_paths {*}$args -path_delay $::side -group_path_count 10000000 -endpoint_path_count 1] {
-        set class [path_class $end]
+        set class [level_class $end]
         if {$class eq ""} {
             incr ::through
             continue
+        }
+        if {$scan_class ne ""} {
+            set expected [expr {[string match "* into tile" $scan_class] ? "top into tile" : "tile into top"}]
+            if {$class ne $expected} {
+                flat_fail "a path of $scan_class is $class, to [get_full_name [get_property $end endpoint]]"
+            }
+            set class $scan_class
         }
         set slack [get_property $end slack]
         if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
@@ -104,9 +157,9 @@ proc edge_pin {name} {
     return $net
 }
 
-# {launch_clock out_arc capture_clock in_arc wire} of a path in ps, and the three parts of
-# its slack that these give: clock, arc, and the rest (top logic and wires, uncertainty
-# and pessimism removal)
+# {launch_clock out_arc capture_clock in_arc wire driver_delay} of a path in ps, and the
+# three parts of its slack that these give: clock, arc, and the rest (top logic and wires,
+# uncertainty and pessimism removal)
 proc split_path {end} {
     set points [get_property $end points]
     set names [lmap point $points { get_full_name [get_property $point pin] }]
@@ -128,9 +181,22 @@ proc split_path {end} {
 
     set capture_clock ""
     set in_arc ""
+    set driver ""
+    set driver_delay ""
     set entry [expr {[llength $names] - 1}]
     if {$capture ne "top"} {
         while {$entry > $exit + 1 && [flop_level [lindex $names $entry-1]] eq $capture} { incr entry -1 }
+
+        # the top's cell that drives the tile pin, where the path holds both of its pins
+        set output [lindex $names $entry-1]
+        set input [lindex $names $entry-2]
+        set cell [string range $output 0 [string last / $output]-1]
+        if {$entry >= 2 && $cell ne "" && [flop_level $output] eq "top"
+            && [string range $input 0 [string last / $input]-1] eq $cell} {
+            set driver $cell
+            set driver_delay [expr {[lindex $times $entry-1] - [lindex $times $entry-2]}]
+        }
+
         set capture_clock [tile_clock [[$end target_clk_path] pins] $capture $capture_side]
         set inside [expr {[lindex $times end] - [lindex $times $entry]}]
         set latency [expr {[ps [$end target_clk_delay]] - $capture_clock}]
@@ -159,6 +225,7 @@ proc split_path {end} {
     }
     set slack [get_property $end slack]
     list launch_clock $launch_clock out_arc $out_arc capture_clock $capture_clock in_arc $in_arc wire $wire \
+        driver $driver driver_delay $driver_delay \
         clock_part $clock_part arc_part $arc_part rest_part [expr {$slack - $clock_part - $arc_part}] \
         output_pin [expr {$launch eq "top" ? "" : [edge_pin [lindex $names $exit]]}] \
         input_pin [expr {$capture eq "top" ? "" : [edge_pin [lindex $names $entry]]}]
@@ -193,21 +260,30 @@ proc report_path {path} {
 # In the hierarchical view a tile input pin is itself the endpoint, checked against the
 # tile's clock pin by the view's setup or hold arc.
 set through 0
-if {$hierarchical} {
-    set into [list -to $edge_inputs]
-} else {
-    set into [list -through $edge_inputs]
+set into [expr {$hierarchical ? "-to" : "-through"}]
+set worst [dict merge [worst_paths "" -from $top_starts $into $data_inputs] [worst_paths "" -through $data_outputs]]
+dict for {class pins} $class_pins {
+    if {[string match "* into tile" $class]} {
+        set worst [dict merge $worst [worst_paths $class -from $top_starts $into $pins]]
+    } else {
+        set worst [dict merge $worst [worst_paths $class -through $pins]]
+    }
 }
-set worst [dict merge [worst_paths -from $top_starts {*}$into] [worst_paths -through $edge_outputs]]
 if {$through} { puts "$::env(FLAT_NAME) $check: $through paths from the top pass through a tile back to the top" }
 
-set classes {{top into tile} {tile into top} {tile into tile}}
 set rows [open $::env(FLAT_RESULT) w]
 set reports [open $::env(FLAT_PATHS) w]
 set failed {}
 foreach class $classes {
     set row [list class $class check $check session $session view $view]
     if {![dict exists $worst $class]} {
+        set bases [lmap {base entry} $scan_classes { expr {[lindex $entry 0] eq $class ? $base : [continue]} }]
+        set known [lmap base $bases { expr {$base in $unarced ? $base : [continue]} }]
+        if {[llength $bases] && [llength $known] == [llength $bases]} {
+            puts $rows [concat $row slack none note [list "no arc on [join $bases {, }] in the view"]]
+            puts "$::env(FLAT_NAME) $check $class: none, the view has no arc on [join $bases {, }]"
+            continue
+        }
         puts $rows [concat $row slack none]
         puts "$::env(FLAT_NAME) $check $class: none"
         if {$class ne "tile into tile"} { lappend failed $class }
