@@ -8,13 +8,18 @@ set tech_lef $::env(ARRAY_TECH_LEF)
 set engine_lef $::env(ARRAY_ENGINE_LEF)
 set engine_lib $::env(ARRAY_ENGINE_LIB)
 set top checks/array/engine_pair.v
-foreach file [list $tech_lef $engine_lef $engine_lib $top] {
+set link_lef $::env(ARRAY_LINK_LEF)
+set link_liberty $::env(ARRAY_LINK_LIBERTY)
+set wire_file $::env(ARRAY_WIRE_RC)
+foreach file [list $tech_lef $engine_lef $engine_lib $top $link_lef $link_liberty $wire_file] {
     if {![file isfile $file] || [file size $file] == 0} { array_fail "missing or empty input $file" }
 }
 
 read_lef $tech_lef
 read_lef $engine_lef
+read_lef $link_lef
 read_liberty $engine_lib
+read_liberty $link_liberty
 read_verilog $top
 link_design engine_pair
 
@@ -55,11 +60,110 @@ for {set bit 0} {$bit < 72} {incr bit} {
 }
 lappend chain_nets chain_hold u_east/chain_hold_out u_west/chain_hold_in
 
+# resistance and capacitance per um of a layer, as the kit's estimates give them
+proc layer_rc {file layer} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set number {[0-9.]+(?:[eE][-+]?[0-9]+)?}
+    if {![regexp "set_layer_rc -layer $layer -resistance ($number) -capacitance ($number)" $text -> resistance capacitance]} {
+        array_fail "no resistance and capacitance of $layer in $file"
+    }
+    list $resistance $capacitance
+}
+
+# pin position in um
+proc pin_place {instance pin} {
+    set iterm [[$::block findInst $instance] findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { array_fail "no pin $instance/$pin in the pair" }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { array_fail "no shape of $instance/$pin" }
+    set microns [$::block getDbUnitsPerMicron]
+    list [expr {double($x) / $microns}] [expr {double($y) / $microns}]
+}
+
+proc pin_capacitance {pattern} {
+    set pins [get_lib_pins $pattern]
+    if {[llength $pins] != 1} { array_fail "[llength $pins] library pins $pattern" }
+    get_property $pins capacitance
+}
+
+# The NPU joins each west scan_out bit to the same east scan_in bit, and the links are timed
+# in shift. Their wire is assumed, because the NPU's layout is not known here. The engine's
+# scan outputs are sized for 23 fF at most and its scan inputs for a slew of about 300 ps,
+# which a bare link of 350 um on M4 exceeds several times over, so the NPU is assumed to
+# buffer the link: a buffer at the west pin, and the Manhattan distance between the two pins
+# cut into equal segments of at most ARRAY_LINK_SPACING um, each driven by its own buffer. A
+# segment runs across on the first of ARRAY_WIRE_LAYERS and along on the second, with the
+# kit's resistance and capacitance per um, and is given to the timer as a pi model with its
+# Elmore delay.
+set scan_links {}
+set link_rows {}
+lassign $::env(ARRAY_WIRE_LAYERS) across along
+lassign [layer_rc $wire_file $across] across_resistance across_capacitance
+lassign [layer_rc $wire_file $along] along_resistance along_capacitance
+set cell $::env(ARRAY_LINK_CELL)
+set spacing $::env(ARRAY_LINK_SPACING)
+set buffer_load [pin_capacitance */$cell/A]
+set assumption [format "scan links: %s at the west pin and every %s um at most along the Manhattan\
+    distance between the pins, %s across (%.4f kohm/um, %.4f fF/um) and %s along (%.4f kohm/um, %.4f fF/um)\
+    from %s, one pi model each segment" $cell $spacing $across $across_resistance $across_capacitance \
+    $along $along_resistance $along_capacitance $wire_file]
+puts "$::env(ARRAY_NAME) $assumption"
+
+for {set bit 0} {$bit < 138} {incr bit} {
+    set net "scan_link\[$bit\]"
+    set from "u_west/scan_out\[$bit\]"
+    set to "u_east/scan_in\[$bit\]"
+    lassign [pin_place u_west "scan_out\[$bit\]"] from_x from_y
+    lassign [pin_place u_east "scan_in\[$bit\]"] to_x to_y
+    set dx [expr {abs($to_x - $from_x)}]
+    set dy [expr {abs($to_y - $from_y)}]
+    set count [expr {max(1, int(ceil(($dx + $dy) / $spacing)))}]
+    set resistance [expr {($dx * $across_resistance + $dy * $along_resistance) / $count}]
+    set capacitance [expr {($dx * $across_capacitance + $dy * $along_capacitance) / $count}]
+
+    # the buffers in order from the west pin, each segment from a buffer's output
+    disconnect_pin $net $to
+    set previous $net
+    set drivers {}
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer "npu_scan_${bit}_$index"
+        make_instance $buffer $cell
+        connect_pin $previous $buffer/A
+        set previous "npu_scan_${bit}_${index}_out"
+        make_net $previous
+        connect_pin $previous $buffer/Y
+        lappend drivers $buffer/Y
+    }
+    connect_pin $previous $to
+
+    set east_load [pin_capacitance "dcn_engine/scan_in\[$bit\]"]
+    for {set index 0} {$index < $count} {incr index} {
+        if {$index + 1 < $count} {
+            set load_pin "npu_scan_${bit}_[expr {$index + 1}]/A"
+            set load $buffer_load
+        } else {
+            set load_pin $to
+            set load $east_load
+        }
+        set driver [get_pins [lindex $drivers $index]]
+        set elmore [expr {$resistance * ($capacitance / 2 + $load)}]
+        sta::set_pi_model $driver [expr {$capacitance / 2}] $resistance [expr {$capacitance / 2}]
+        sta::set_elmore $driver [get_pins $load_pin] $elmore
+    }
+    lappend scan_links $net $from $to
+    lappend link_rows [list $net $to [expr {$dx + $dy}] $count $resistance $capacitance $elmore]
+}
+
 # one line for each net and check: slack in ps, or none where no path is timed
 set results [open $::env(ARRAY_RESULT) w]
 set worst {}
 set timed 0
-foreach {net from to} $chain_nets {
+set timed_nets $chain_nets
+if {$mode eq "shift"} { lappend timed_nets {*}$scan_links }
+foreach {net from to} $timed_nets {
+    set group [expr {[string match scan_link* $net] ? "scan" : "chain"}]
     foreach {check side} {setup max hold min} {
         set ends [find_timing_paths -through [get_pins $from] -to [get_pins $to] -path_delay $side]
         if {![llength $ends]} {
@@ -71,19 +175,65 @@ foreach {net from to} $chain_nets {
         set start [get_full_name [get_property $end startpoint]]
         puts $results [format "%s %s %.1f %s %s %s" $net $check $slack $start $from $to]
         incr timed
-        if {![dict exists $worst $check] || $slack < [lindex [dict get $worst $check] 0]} {
-            dict set worst $check [list $slack $from $to]
+        set key [list $group $check]
+        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+            dict set worst $key [list $slack $from $to]
         }
     }
 }
 close $results
 
-# the worst path of each check in full
+# each link as assumed: length, buffers, resistance, capacitance and Elmore delay of its last
+# segment, and the slew at the east pin
+set wires [open $::env(ARRAY_WIRES) w]
+puts $wires "assumption $assumption"
+foreach row $link_rows {
+    lassign $row net to length count resistance capacitance elmore
+    puts $wires [format "%s %.2f %d %.3f %.2f %.1f %.1f" $net $length $count $resistance $capacitance $elmore \
+        [get_property [get_pins $to] slew_max]]
+}
+
+# The links must meet the limits of every pin on them, or their timing is read off the
+# edge of the tables.
+set link_pins [dict create]
+foreach {net from to} $scan_links {
+    dict set link_pins $from 1
+    dict set link_pins $to 1
+}
+foreach pin [get_pins -of_objects [get_cells npu_scan_*]] { dict set link_pins [get_full_name $pin] 1 }
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators -digits 1 }
+set on_links {}
+set elsewhere {}
+set kind ""
+foreach line [split $limits \n] {
+    if {[regexp {^max (slew|capacitance)$} [string trim $line] -> kind]} continue
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin limit value]} {
+        array_fail "cannot read the limit report line '$line'"
+    }
+    set text "$pin max $kind $value, limit $limit"
+    if {[dict exists $link_pins $pin]} { lappend on_links $text } else { lappend elsewhere $text }
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] != [llength $on_links] + [llength $elsewhere]} {
+    array_fail "the limit report does not give every violation"
+}
+foreach text $elsewhere {
+    puts "$::env(ARRAY_NAME) limit outside the scan links, not judged here: $text"
+    puts $wires "unjudged $text"
+}
+close $wires
+if {[llength $on_links]} {
+    foreach text $on_links { puts "$::env(ARRAY_NAME) limit on a scan link: $text" }
+    array_fail "[llength $on_links] limit violations on the scan links, first [lindex $on_links 0]"
+}
+
+# the worst path of each group and check in full
 set paths $::env(ARRAY_PATHS)
 file delete -force $paths
-dict for {check path} $worst {
+dict for {key path} $worst {
+    lassign $key group check
     lassign $path slack from to
     report_checks -through [get_pins $from] -to [get_pins $to] -path_delay [dict get {setup max hold min} $check] \
         -format full_clock_expanded -fields {capacitance slew} -digits 1 >> $paths
 }
-puts "$::env(ARRAY_NAME): $timed of [expr {2 * [llength $chain_nets] / 3}] setup and hold checks timed"
+puts "$::env(ARRAY_NAME): $timed of [expr {2 * [llength $timed_nets] / 3}] setup and hold checks timed"

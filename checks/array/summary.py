@@ -7,6 +7,7 @@ import sys
 
 CHECKS = ("setup", "hold")
 CHAIN_NETS = [f"chain_data[{bit}]" for bit in range(72)] + ["chain_hold"]
+SCAN_NETS = [f"scan_link[{bit}]" for bit in range(138)]
 
 
 class ReportError(Exception):
@@ -44,10 +45,37 @@ def read_session(path):
         else:
             raise ReportError(f"{path}:{number}: cannot read '{line}'")
         key = (words[0], words[1])
-        if key in found or words[0] not in CHAIN_NETS or words[1] not in CHECKS:
+        if key in found or words[0] not in CHAIN_NETS + SCAN_NETS or words[1] not in CHECKS:
             raise ReportError(f"{path}:{number}: unexpected or repeated '{line}'")
         found[key] = value
     return found
+
+
+def read_wires(path):
+    """The wire assumption, {net: (length, buffers, east slew)} and the limits left unjudged."""
+    assumption = None
+    links = {}
+    unjudged = []
+    for number, line in enumerate(read_lines(path), 1):
+        word, _, rest = line.partition(" ")
+        if word == "assumption" and assumption is None and rest:
+            assumption = rest
+            continue
+        if word == "unjudged" and rest:
+            unjudged.append(rest)
+            continue
+        words = line.split()
+        try:
+            if len(words) != 7 or words[0] not in SCAN_NETS or words[0] in links:
+                raise ValueError
+            links[words[0]] = (float(words[1]), int(words[2]), float(words[6]))
+        except ValueError:
+            raise ReportError(f"{path}:{number}: cannot read '{line}'") from None
+    if assumption is None:
+        raise ReportError(f"{path}: no wire assumption")
+    if len(links) != len(SCAN_NETS):
+        raise ReportError(f"{path}: {len(links)} of {len(SCAN_NETS)} scan links")
+    return assumption, links, unjudged
 
 
 def read_mismatches(path):
@@ -67,13 +95,20 @@ def read_edge_faults(path):
 
 
 def described(path, check, registers):
-    """The arc pair of a path and the registers at its two ends, from its two pins."""
+    """The arc pair of a path and, for a chain net, the registers at its two ends."""
     _, source, sink = path
     source_engine, source_port = source.split("/", 1)
     sink_engine, sink_port = sink.split("/", 1)
-    return (f"    arcs: {source_engine} clk -> {source_port}, {sink_engine} {sink_port} {check}\n"
-            f"    registers: {source_engine} {registers.get(source_port, '?')} -> "
+    text = f"    arcs: {source_engine} clk -> {source_port}, {sink_engine} {sink_port} {check}"
+    if source_port.startswith("scan_out"):
+        return text
+    return (f"{text}\n    registers: {source_engine} {registers.get(source_port, '?')} -> "
             f"{sink_engine} {registers.get(sink_port, '?')}")
+
+
+def worst_of(found, nets, check):
+    paths = [(found[(net, check)], net) for net in nets if found.get((net, check))]
+    return min(paths, key=lambda item: item[0][0]) if paths else None
 
 
 def main():
@@ -90,39 +125,72 @@ def main():
         failures.append(str(error))
         registers = {}
 
-    print("The two engines are timed with the engine's functional Liberty models. The shift "
-          "sessions apply the same models with the 10 ns shift clock.")
+    print("The two engines are timed with the engine's functional Liberty models in func, and with "
+          "its shift models and the 10 ns shift clock in shift. The shift sessions also time each "
+          "west scan chain into the same east one, through a link that the NPU is assumed to add.")
     print()
-    print(f"{'session':10} {'nets timed':>11} {'setup (ps)':>11} {'hold (ps)':>10}")
+    print(f"{'session':10} {'nets':>6} {'timed':>11} {'setup (ps)':>11} {'hold (ps)':>10}")
     worst_paths = []
+    assumptions = set()
+    link_lines = []
+    unjudged = []
     for session in arguments.sessions:
         name, _, path = session.partition("=")
+        shift = name.startswith("shift")
         try:
             found = read_session(path)
+            assumption, links, left = read_wires(re.sub(r"\.result$", ".wires", path))
         except ReportError as error:
             failures.append(str(error))
-            print(f"{name:10} {'unread':>11}")
+            print(f"{name:10} {'unread':>18}")
             continue
-        timed = [net for net in CHAIN_NETS if all(found.get((net, check)) for check in CHECKS)]
-        figures = []
-        for check in CHECKS:
-            paths = [(found[(net, check)], net) for net in CHAIN_NETS if found.get((net, check))]
-            if not paths:
-                figures.append("none")
-                continue
-            worst, net = min(paths, key=lambda item: item[0][0])
-            figures.append(f"{worst[0]:+.1f}")
-            worst_paths.append(f"{name} worst {check} {worst[0]:+.1f} ps on {net}\n{described(worst, check, registers)}")
-            if worst[0] < 0:
-                failures.append(f"{name} {check} {worst[0]:+.1f} ps on {net}")
-        untimed = len(CHAIN_NETS) - len(timed)
-        if untimed:
-            failures.append(f"{name}: {untimed} chain nets without a timed setup and hold path")
-        print(f"{name:10} {len(timed):>4} of {len(CHAIN_NETS):<3} {figures[0]:>11} {figures[1]:>10}")
+        assumptions.add(assumption)
+        unjudged.extend(f"{name}: {text}" for text in left)
+        groups = [("chain", CHAIN_NETS)] + ([("scan", SCAN_NETS)] if shift else [])
+        if not shift and any(net in SCAN_NETS for net, _ in found):
+            failures.append(f"{name}: scan links timed in a functional session")
+        for group, nets in groups:
+            timed = [net for net in nets if all(found.get((net, check)) for check in CHECKS)]
+            figures = []
+            for check in CHECKS:
+                worst = worst_of(found, nets, check)
+                if worst is None:
+                    figures.append("none")
+                    continue
+                (slack, *_), net = worst
+                figures.append(f"{slack:+.1f}")
+                worst_paths.append(f"{name} worst {group} {check} {slack:+.1f} ps on {net}\n"
+                                   f"{described(worst[0], check, registers)}")
+                if slack < 0:
+                    failures.append(f"{name} {check} {slack:+.1f} ps on {net}")
+            untimed = len(nets) - len(timed)
+            if untimed:
+                failures.append(f"{name}: {untimed} {group} nets without a timed setup and hold path")
+            print(f"{name:10} {group:>6} {len(timed):>4} of {len(nets):<3} {figures[0]:>11} {figures[1]:>10}")
+        if shift:
+            lengths = [length for length, _, _ in links.values()]
+            buffers = sorted({count for _, count, _ in links.values()})
+            slew, net = max((slew, net) for net, (_, _, slew) in links.items())
+            link_lines.append(f"{name}: links {min(lengths):.1f} to {max(lengths):.1f} um with "
+                              f"{' or '.join(map(str, buffers))} buffers, slowest slew at an east "
+                              f"scan_in {slew:.1f} ps on {net}")
 
+    print()
+    if len(assumptions) != 1:
+        failures.append(f"{len(assumptions)} wire assumptions over the sessions")
+    for assumption in sorted(assumptions):
+        print(f"Assumed NPU wire, not part of the engine: {assumption}")
+    for line in link_lines:
+        print(f"  {line}")
     print()
     for line in worst_paths:
         print(line)
+    if unjudged:
+        print()
+        print("Limits outside the scan links, reported and not judged by this check:")
+        for line in unjudged:
+            print(f"  {line}")
+    print()
 
     try:
         mismatches, pairs = read_mismatches(arguments.abutment)
