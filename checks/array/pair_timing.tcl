@@ -193,8 +193,8 @@ foreach row $link_rows {
         [get_property [get_pins $to] slew_max]]
 }
 
-# The links must meet the limits of every pin on them, or their timing is read off the
-# edge of the tables.
+# The links and the pins where the engines abut must meet the limits of every pin on them,
+# or their timing is read off the edge of the tables.
 set link_pins [dict create]
 foreach {net from to} $scan_links {
     dict set link_pins $from 1
@@ -217,14 +217,12 @@ foreach line [split $limits \n] {
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] != [llength $on_links] + [llength $elsewhere]} {
     array_fail "the limit report does not give every violation"
 }
-foreach text $elsewhere {
-    puts "$::env(ARRAY_NAME) limit outside the scan links, not judged here: $text"
-    puts $wires "unjudged $text"
-}
 close $wires
-if {[llength $on_links]} {
-    foreach text $on_links { puts "$::env(ARRAY_NAME) limit on a scan link: $text" }
-    array_fail "[llength $on_links] limit violations on the scan links, first [lindex $on_links 0]"
+foreach text $on_links { puts "$::env(ARRAY_NAME) limit on a scan link: $text" }
+foreach text $elsewhere { puts "$::env(ARRAY_NAME) limit between the engines: $text" }
+if {[llength $on_links] + [llength $elsewhere]} {
+    array_fail "[llength $on_links] limit violations on the scan links and [llength $elsewhere] between the engines,\
+        first [lindex [concat $on_links $elsewhere] 0]"
 }
 
 # the worst path of each group and check in full

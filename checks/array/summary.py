@@ -52,17 +52,13 @@ def read_session(path):
 
 
 def read_wires(path):
-    """The wire assumption, {net: (length, buffers, east slew)} and the limits left unjudged."""
+    """The wire assumption and {net: (length, buffers, east slew)}."""
     assumption = None
     links = {}
-    unjudged = []
     for number, line in enumerate(read_lines(path), 1):
         word, _, rest = line.partition(" ")
         if word == "assumption" and assumption is None and rest:
             assumption = rest
-            continue
-        if word == "unjudged" and rest:
-            unjudged.append(rest)
             continue
         words = line.split()
         try:
@@ -75,7 +71,7 @@ def read_wires(path):
         raise ReportError(f"{path}: no wire assumption")
     if len(links) != len(SCAN_NETS):
         raise ReportError(f"{path}: {len(links)} of {len(SCAN_NETS)} scan links")
-    return assumption, links, unjudged
+    return assumption, links
 
 
 def read_mismatches(path):
@@ -133,19 +129,17 @@ def main():
     worst_paths = []
     assumptions = set()
     link_lines = []
-    unjudged = []
     for session in arguments.sessions:
         name, _, path = session.partition("=")
         shift = name.startswith("shift")
         try:
             found = read_session(path)
-            assumption, links, left = read_wires(re.sub(r"\.result$", ".wires", path))
+            assumption, links = read_wires(re.sub(r"\.result$", ".wires", path))
         except ReportError as error:
             failures.append(str(error))
             print(f"{name:10} {'unread':>18}")
             continue
         assumptions.add(assumption)
-        unjudged.extend(f"{name}: {text}" for text in left)
         groups = [("chain", CHAIN_NETS)] + ([("scan", SCAN_NETS)] if shift else [])
         if not shift and any(net in SCAN_NETS for net, _ in found):
             failures.append(f"{name}: scan links timed in a functional session")
@@ -185,11 +179,6 @@ def main():
     print()
     for line in worst_paths:
         print(line)
-    if unjudged:
-        print()
-        print("Limits outside the scan links, reported and not judged by this check:")
-        for line in unjudged:
-            print(f"  {line}")
     print()
 
     try:
