@@ -211,21 +211,53 @@ class Pin:
         self.arcs = [Arc(self, timing, templates) for timing in group.find('timing')]
 
 
-def read(path):
-    """The name of the library's one cell, and its pins as {name: Pin} with buses opened."""
+def text_of(path):
     opener = open
     if path.endswith('.gz'):
         import gzip
         opener = gzip.open
     with opener(path, 'rt') as channel:
-        text = channel.read()
+        return channel.read()
+
+
+def read(path):
+    """The name of the library's one cell, and its pins as {name: Pin} with buses opened."""
+    text = text_of(path)
     try:
         return cell_pins(parse(text))
     except LibertyError as error:
         raise LibertyError(f"{path} {error}")
 
 
-def cell_pins(library):
+def pulse_widths(path):
+    """{(cell, pin): [Arc]}, the min_pulse_width arcs of every cell of a library."""
+    text = text_of(path)
+    found = {}
+    if 'min_pulse_width' not in text:
+        return found
+    try:
+        library = parse(text)
+        templates = library_templates(library)
+        for cell in library.find('cell'):
+            for group in pin_groups(cell):
+                for timing in group.find('timing'):
+                    if timing.attributes.get('timing_type') == 'min_pulse_width':
+                        arc = Arc(None, timing, templates)
+                        found.setdefault((cell.args[0], group.args[0]), []).append(arc)
+    except LibertyError as error:
+        raise LibertyError(f"{path} {error}")
+    return found
+
+
+def pin_groups(group):
+    for inner in group.groups:
+        if inner.kind == 'pin':
+            yield inner
+        elif inner.kind in ('bus', 'bundle'):
+            yield from pin_groups(inner)
+
+
+def library_templates(library):
     templates = {}
     for template in library.find('lu_table_template'):
         axes = []
@@ -238,20 +270,18 @@ def cell_pins(library):
                 raise LibertyError(f"line {template.line}: template without index_{number}")
             axes.append((variable, numbers(index[0][0], template.line)))
         templates[template.args[0]] = axes
+    return templates
+
+
+def cell_pins(library):
+    templates = library_templates(library)
     cells = library.find('cell')
     if len(cells) != 1:
         raise LibertyError(f"{len(cells)} cells, expected one")
     pins = {}
-
-    def collect(group):
-        for inner in group.groups:
-            if inner.kind == 'pin':
-                pin = Pin(inner, templates)
-                if pin.name in pins:
-                    raise LibertyError(f"line {inner.line}: pin {pin.name} given twice")
-                pins[pin.name] = pin
-            elif inner.kind in ('bus', 'bundle'):
-                collect(inner)
-
-    collect(cells[0])
+    for group in pin_groups(cells[0]):
+        pin = Pin(group, templates)
+        if pin.name in pins:
+            raise LibertyError(f"line {group.line}: pin {pin.name} given twice")
+        pins[pin.name] = pin
     return cells[0].args[0], pins

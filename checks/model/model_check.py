@@ -30,9 +30,24 @@ CLOCK_SLEWS = ('related_pin_transition', 'input_net_transition')
 LOAD = 'total_output_net_capacitance'
 CHECKS = {'setup_rising': 'setup', 'hold_rising': 'hold'}
 CLOCK_TREE = {'min_clock_tree_path': 'early', 'max_clock_tree_path': 'late'}
-NOT_COMPARED = {'min_pulse_width', 'minimum_period'}
+CLOCK_CHECKS = {'min_pulse_width': 'pulse', 'minimum_period': 'period'}
 CONSTRAINT = {'rise': 'rise_constraint', 'fall': 'fall_constraint'}
 DELAY = {'rise': 'cell_rise', 'fall': 'cell_fall'}
+
+
+NOTES = [
+    "notes:",
+    "  An arc on an input that the mode holds constant has no path in STA, so it is counted as held and",
+    "  compared in the mode that leaves the input free.",
+    "  Pulse width in STA is the widest pulse that any clock pin needs at the clock port: the pin's own",
+    "  minimum pulse width, the worst of the cell's conditions at the slew of the closing edge, plus what",
+    "  the clock tree takes off the pulse between the late opening edge and the early closing edge, with",
+    "  the derates and without common path credit. STA's own pulse width check is not used, because it",
+    "  reads one of a cell's conditional tables and checks no clock gate.",
+    "  Minimum period in STA is report_clock_min_period of the clock on the clock port, register to",
+    "  register paths with the derates and the setup uncertainty. The model's figure is a scalar.",
+    f"  Every figure has the bar of {LIMIT_PS:g} ps that the views' port timing has.",
+]
 
 
 class CheckError(Exception):
@@ -48,13 +63,14 @@ def show(value):
 
 
 def model_arcs(pins):
-    """{pin: [(kind, arc)]}, with kind setup, hold, output or latency; any other arc fails."""
+    """{pin: [(kind, arc)]}, with kind setup, hold, output, latency, pulse or period; any
+    other arc fails."""
     arcs = {}
     for name, pin in pins.items():
         for arc in pin.arcs:
-            if arc.kind in NOT_COMPARED and pin.is_clock:
-                continue
-            if arc.kind in CHECKS and pin.direction == 'input' and not pin.is_clock:
+            if arc.kind in CLOCK_CHECKS and pin.is_clock:
+                kind = CLOCK_CHECKS[arc.kind]
+            elif arc.kind in CHECKS and pin.direction == 'input' and not pin.is_clock:
                 kind = CHECKS[arc.kind]
             elif arc.kind == 'rising_edge' and pin.direction == 'output':
                 kind = 'output'
@@ -128,8 +144,67 @@ def write_points(arguments):
             lines.append(f"dict set output_loads {{{name}}} {total - own:.6g}")
         else:
             raise CheckError(f"line {pin.line}: pin {name} has direction {pin.direction}")
+    # the cells that have a minimum pulse width, for the session to find in the netlist
+    lines.append("set pulse_pins [dict create]")
+    found = {}
+    for path in arguments.cells:
+        for cell, pin in pulse_widths(path):
+            found.setdefault(cell, set()).add(pin)
+    if not found:
+        raise CheckError("no cell of the session has a minimum pulse width")
+    for cell in sorted(found):
+        lines.append(f"dict set pulse_pins {cell} {{{' '.join(sorted(found[cell]))}}}")
     with open(arguments.out, 'w') as channel:
         channel.write('\n'.join(lines) + '\n')
+
+
+PULSE_WIDTHS = {}
+
+
+def pulse_widths(path):
+    """{(cell, pin): [arc]} of one library, read once."""
+    if path not in PULSE_WIDTHS:
+        PULSE_WIDTHS[path] = liberty.pulse_widths(path)
+    return PULSE_WIDTHS[path]
+
+
+def at_slew(table, slew):
+    if len(table.axes) > 1:
+        raise CheckError(f"line {table.line}: a pulse width table with {len(table.axes)} axes")
+    if not table.axes:
+        return table.values[0][0]
+    return interpolated(table, {table.axes[0][0]: slew})
+
+
+def sta_pulses(report):
+    """{'high': (width, pin), 'low': (width, pin)}: the widest pulse that a pin needs at the
+    clock pin, as the pin's own minimum pulse width, the worst of its conditions at the
+    slew of the closing edge, widened by what the clock tree takes off the pulse from
+    the late opening edge to the early closing edge."""
+    cells = {}
+    for path in report['liberty']:
+        cells.update(pulse_widths(path))
+    worst = {}
+    for pin, cell, lib_pin, clock, period, rise_time, fall_time, *values in report['pulses']:
+        late_rise, early_rise, late_fall, early_fall, slew_rise, slew_fall = values
+        arcs = cells.get((cell, lib_pin))
+        if not arcs:
+            raise CheckError(f"{pin}: no minimum pulse width for {cell} {lib_pin} in the session's libraries")
+        latencies = {'late rise': late_rise - rise_time, 'early rise': early_rise - rise_time,
+                     'late fall': late_fall - fall_time, 'early fall': early_fall - fall_time}
+        shortest = min(fall_time - rise_time, period - fall_time + rise_time)
+        if any(not 0 <= latency < shortest for latency in latencies.values()):
+            raise CheckError(f"{pin}: clock {clock} arrives outside its own phase, such as through an inversion")
+        for width, table_name, slew, opening, closing in (
+                ('high', 'rise_constraint', slew_fall, 'late rise', 'early fall'),
+                ('low', 'fall_constraint', slew_rise, 'late fall', 'early rise')):
+            tables = [arc.tables[table_name] for arc in arcs if table_name in arc.tables]
+            if not tables:
+                continue
+            needed = max(at_slew(table, slew) for table in tables) + latencies[opening] - latencies[closing]
+            if width not in worst or needed > worst[width][0]:
+                worst[width] = (needed, pin)
+    return worst
 
 
 NUMBER = r'(-?\d+\.\d+)'
@@ -189,7 +264,8 @@ def read_report(path):
             lines = channel.read().split('\n')
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error.strerror}")
-    report = {'ports': {}, 'slew': {}, 'load': {}, 'figures': {}, 'latency': {}}
+    report = {'ports': {}, 'slew': {}, 'load': {}, 'figures': {}, 'latency': {}, 'liberty': [], 'held': {},
+              'left_out': [], 'period': {}, 'pulses': []}
     finished = False
     index = 0
     while index < len(lines):
@@ -203,6 +279,21 @@ def read_report(path):
             raise CheckError(f"{where}: text after the end")
         if words[0] == 'port' and len(words) == 3 and words[2] in ('input', 'output', 'clock'):
             report['ports'][words[1]] = words[2]
+        elif words[0] in ('mode', 'clock') and len(words) == 2:
+            report[words[0]] = words[1]
+        elif words[0] == 'liberty' and len(words) == 2:
+            report['liberty'].append(words[1])
+        elif words[0] == 'held' and len(words) == 3 and words[2] in ('0', '1'):
+            report['held'][words[1]] = words[2]
+        elif words[0] == 'left_out' and len(words) == 2:
+            report['left_out'].append(words[1])
+        elif words[0] == 'period' and len(words) == 3:
+            report['period'][words[1]] = float(words[2])
+        elif words[0] == 'pulse' and len(words) == 14:
+            try:
+                report['pulses'].append(words[1:5] + [float(word) for word in words[5:]])
+            except ValueError:
+                raise CheckError(f"{where}: cannot read the line: {line}")
         elif words[:2] == ['point', 'clock_slew'] and len(words) == 3:
             report['clock_slew'] = float(words[2])
         elif words[0] == 'point' and len(words) == 4 and words[1] in ('slew', 'load'):
@@ -239,23 +330,30 @@ def read_report(path):
         raise CheckError(f"{path}: the report has no end, so the session stopped early")
     if 'clock_slew' not in report or 'registers' not in report or len(report['latency']) != 6:
         raise CheckError(f"{path}: no clock slew or no clock latency at the port registers")
+    if 'mode' not in report or 'clock' not in report or report['clock'] not in report['period'] \
+            or not report['pulses'] or not report['liberty']:
+        raise CheckError(f"{path}: no mode, clock, minimum period, pulse widths or libraries")
     return report
 
 
 def compare_session(pins, arcs, report):
-    """[(interface, figure, model, STA, difference or None, fault or None)] of one session."""
+    """[(interface, figure, model, STA, difference or None, fault or None, note or None)] of
+    one session. An arc of an input that the mode holds constant has no path in STA, and
+    is noted, not compared."""
     rows = []
     clock = report['clock_slew']
 
     def add(name, figure, model, sta, fault=None):
-        difference = None
+        difference = note = None
         if fault is None and model is not None and sta is not None:
             difference = model - sta
             if abs(difference) > LIMIT_PS:
                 fault = f"differs by {difference:+.1f} ps"
+        elif fault is None and model is not None and sta is None and name in report['held']:
+            note = f"held at {report['held'][name]} in this mode"
         elif fault is None and (model is None) != (sta is None):
             fault = 'no arc in the model' if model is None else 'no path in STA'
-        rows.append((interface(name), f"{figure} {name}", model, sta, difference, fault))
+        rows.append((interface(name), f"{figure} {name}", model, sta, difference, fault, note))
 
     def lookup(name, figure, tables, point, pick):
         try:
@@ -294,6 +392,19 @@ def compare_session(pins, arcs, report):
             middle = (sides['early'] + sides['late']) / 2
         add(CLOCK_PIN, f"latency mean {edge}", middle, report['latency'][('mean', edge)])
 
+    # minimum pulse width at the clock slew, and the minimum period, a scalar
+    pulses = sta_pulses(report)
+    for edge, width in (('rise', 'high'), ('fall', 'low')):
+        tables = [arc.tables[CONSTRAINT[edge]] for kind, arc in clock_arcs
+                  if kind == 'pulse' and CONSTRAINT[edge] in arc.tables]
+        read, value = lookup(CLOCK_PIN, f"pulse {width}", tables, {'related_pin_transition': clock}, max)
+        if read:
+            add(CLOCK_PIN, f"pulse {width}", value, pulses[width][0] if width in pulses else None)
+    tables = [table for kind, arc in clock_arcs if kind == 'period' for table in arc.tables.values()]
+    read, value = lookup(CLOCK_PIN, 'period', tables, {}, max)
+    if read:
+        add(CLOCK_PIN, 'period', value, report['period'][report['clock']])
+
     # setup and hold of each input, clock to output of each output
     for name, pin in sorted(pins.items()):
         if pin.is_clock or name not in report['ports']:
@@ -329,9 +440,9 @@ def compare(arguments):
     sessions = {}
     for entry in arguments.sessions:
         parts = entry.split(':')
-        if len(parts) != 3:
-            raise CheckError(f"session {entry!r} is not CORNER:LIBERTY:REPORT")
-        sessions.setdefault(parts[0], []).append(parts[1:])
+        if len(parts) != 4:
+            raise CheckError(f"session {entry!r} is not MODE:CORNER:LIBERTY:REPORT")
+        sessions.setdefault(f"{parts[0]} {parts[1]}", []).append(parts[2:])
     order = []
     for label, test in INTERFACES:
         if label not in order:
@@ -339,45 +450,70 @@ def compare(arguments):
 
     summary = []
     faults = []
-    for corner, entries in sessions.items():
+    for label, entries in sessions.items():
         rows = []
         for liberty_path, report_path in entries:
             try:
                 cell, pins = liberty.read(liberty_path)
                 arcs = model_arcs(pins)
                 report = read_report(report_path)
+                if report['mode'] != label.split()[0]:
+                    raise CheckError(f"{report_path} was timed in mode {report['mode']}")
+                mine = compare_session(pins, arcs, report)
+                pulses = sta_pulses(report)
             except (CheckError, liberty.LibertyError, OSError) as error:
-                faults.append(f"{corner}: {error}")
-                summary.append(f"{corner}: cannot compare {liberty_path} with {report_path}: {error}")
+                faults.append(f"{label}: {error}")
+                summary.append(f"{label}: cannot compare {liberty_path} with {report_path}: {error}")
                 continue
-            mine = compare_session(pins, arcs, report)
             rows.extend(mine)
-            summary.append(f"{corner}: {liberty_path} against {report_path}, clock slew "
-                           f"{report['clock_slew']:g} ps, {report['registers']} port registers")
-            with open(f"{arguments.figures}/{os.path.basename(report_path)}.figures", 'w') as channel:
+            left_out = f" ({' and '.join(report['left_out'])} left out)" if report['left_out'] else ''
+            summary.append(f"{label}: {liberty_path} against {report_path}, clock slew "
+                           f"{report['clock_slew']:g} ps, {report['registers']} port registers{left_out}")
+            if report['held']:
+                summary.append("  held by the mode: " + ', '.join(f"{name} at {value}"
+                                                                   for name, value in sorted(report['held'].items())))
+            name = f"{label.split()[0]}_{os.path.basename(report_path)}.figures"
+            with open(os.path.join(arguments.figures, name), 'w') as channel:
                 channel.write(f"{'interface':12} {'figure':42} {'model':>9} {'STA':>9} {'diff':>7}\n")
-                for group, figure, model, sta, difference, fault in mine:
+                for group, figure, model, sta, difference, fault, note in mine:
+                    remark = fault or note
                     channel.write(f"{group:12} {figure:42} {show(model):>9} {show(sta):>9} {show(difference):>7}"
-                                  f"{'  ' + fault if fault else ''}\n")
+                                  f"{'  ' + remark if remark else ''}\n")
             summary.append("  clock latency at the port registers (ps):")
             for row in mine:
                 if row[1].startswith('latency '):
                     summary.append(f"    {row[1][8:-len(CLOCK_PIN) - 1]:10} model {show(row[2]):>7}  "
                                    f"STA {show(row[3]):>7}")
-            faults.extend(f"{corner} {row[1]}: {row[5]}" for row in mine if row[5])
+            summary.append(f"  minimum pulse width and period at {CLOCK_PIN} (ps), STA over "
+                           f"{len(report['pulses'])} clock pins:")
+            for row in mine:
+                if row[1] in (f"pulse high {CLOCK_PIN}", f"pulse low {CLOCK_PIN}", f"period {CLOCK_PIN}"):
+                    figure = row[1][:-len(CLOCK_PIN) - 1]
+                    if figure == 'period':
+                        where = f"{report['clock']}, register to register"
+                    else:
+                        where = pulses[figure.split()[1]][1] if figure.split()[1] in pulses else '-'
+                    summary.append(f"    {figure:10} model {show(row[2]):>7}  STA {show(row[3]):>7}  {where}")
+            others = {name: period for name, period in report['period'].items() if name != report['clock']}
+            if others:
+                summary.append("    minimum period of the other clocks, not in the model: " +
+                               ', '.join(f"{name} {period:.1f}" for name, period in sorted(others.items())))
+            faults.extend(f"{label} {row[1]}: {row[5]}" for row in mine if row[5])
         if not rows:
             continue
-        summary.append(f"{corner}, worst difference by interface over {len(entries)} sessions (ps):")
-        summary.append(f"  {'interface':12} {'figures':>7} {'untimed':>7} {'worst':>7}  figure")
+        summary.append(f"{label}, worst difference by interface over {len(entries)} sessions (ps):")
+        summary.append(f"  {'interface':12} {'figures':>7} {'untimed':>7} {'held':>7} {'worst':>7}  figure")
         for group in order:
             mine = [row for row in rows if row[0] == group]
             if not mine:
                 continue
             measured = [row for row in mine if row[4] is not None]
             untimed = [row for row in mine if row[2] is None and row[3] is None and row[5] is None]
+            held = [row for row in mine if row[6]]
             worst = max(measured, key=lambda row: abs(row[4]), default=None)
-            summary.append(f"  {group:12} {len(measured):7d} {len(untimed):7d} "
+            summary.append(f"  {group:12} {len(measured):7d} {len(untimed):7d} {len(held):7d} "
                            f"{show(worst[4]) if worst else '-':>7}  {worst[1] if worst else ''}")
+    summary.extend(NOTES)
     if faults:
         summary.append(f"FAIL model check: {len(faults)} faults (more than {LIMIT_PS:g} ps apart, missing or unreadable)")
         summary.extend(f"  {fault}" for fault in faults[:arguments.show])
@@ -518,6 +654,7 @@ def main():
     points.add_argument('--clock-slew', type=float, required=True)
     points.add_argument('--data-slew', type=float, required=True)
     points.add_argument('--load', type=float, required=True)
+    points.add_argument('--cells', nargs='+', required=True)
     points.add_argument('liberty')
     points.add_argument('out')
     sessions = commands.add_parser('compare')

@@ -16,14 +16,19 @@ foreach liberty $liberty_files {
 read_verilog $::env(MODEL_NETLIST)
 link_design $::env(MODEL_TOP)
 
-# The mode's constraints without the driver, port delays and loads, which the
-# characterization sets below. Loads go in before the parasitics, because a load
-# set after read_spef is timed wrongly until the file is read again.
+# The mode's constraints as the views read them, less the lines that the views leave
+# out, and here also without the port delays and loads, which the characterization
+# sets below. Loads go in before the parasitics, because a load set after read_spef is
+# timed wrongly until the file is read again.
 source flow/common/view_sdc.tcl
+set dropped [lsearch -all -inline -not -exact [split $::env(MODEL_DROPPED) \n] {}]
+write_view_sdc $::env(MODEL_SDC) $::env(MODEL_REPORT).view.sdc $dropped
+set channel [open $::env(MODEL_REPORT).view.sdc]
 set text {}
-foreach line [split [view_sdc_text $::env(MODEL_SDC)] \n] {
+foreach line [split [read $channel] \n] {
     if {![regexp {^\s*(set_input_delay|set_output_delay|set_load)\s} $line]} { append text $line \n }
 }
+close $channel
 set channel [open $::env(MODEL_REPORT).sdc w]
 puts -nonewline $channel $text
 close $channel
@@ -80,7 +85,12 @@ set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock $outputs
 
 set report [open $::env(MODEL_REPORT) w]
+puts $report "mode $::env(MODEL_MODE)"
+foreach liberty $liberty_files {
+    puts $report "liberty $liberty"
+}
 puts $report "port $::env(MODEL_CLOCK_PORT) clock"
+puts $report "clock [get_name $clock]"
 puts $report "point clock_slew $clock_slew"
 foreach port $inputs {
     set name [get_full_name $port]
@@ -91,6 +101,12 @@ foreach port $outputs {
     set name [get_full_name $port]
     puts $report "port $name output"
     puts $report "point load $name [dict get $output_loads $name]"
+}
+
+# inputs that the mode holds constant
+foreach port $inputs {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} { puts $report "held [get_full_name $port] $value" }
 }
 
 proc query {report title args} {
@@ -111,8 +127,18 @@ foreach port $inputs {
     }
 }
 
-# port registers: the flops at the far ends of the port paths, tiles and clock
-# gates left out
+# Port registers: the flops at the far ends of the port paths, tiles and clock gates
+# left out, and so are the paths of the test inputs that the views leave out, which
+# reach every scan flop.
+set left_out [lsearch -all -inline -not -exact [split $::env(MODEL_LEFT_OUT)] {}]
+set register_inputs {}
+foreach port $inputs {
+    if {[get_full_name $port] ni $left_out} { lappend register_inputs $port }
+}
+foreach name $left_out {
+    if {[get_ports -quiet $name] eq ""} { model_fail "no input $name to leave out of the port registers" }
+    puts $report "left_out $name"
+}
 set flops [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -120,7 +146,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set flops [get_full_name $cell] $pin
 }
 set registers [dict create]
-foreach {option side objects} [list -from endpoint $inputs -to startpoint $outputs] {
+foreach {option side objects} [list -from endpoint $register_inputs -to startpoint $outputs] {
     foreach end [find_timing_paths $option $objects -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set cell [get_full_name [get_cells -of_objects [get_property $end $side]]]
         if {[dict exists $flops $cell]} { dict set registers $cell [dict get $flops $cell] }
@@ -155,6 +181,44 @@ foreach edge {rise fall} {
     puts $report [format "latency mean %s %.3f" $edge \
         [expr {([dict get $derated "early $edge"] + [dict get $derated "late $edge"]) / 2}]]
 }
+
+# minimum period of each clock, register to register paths with the derates and the
+# setup uncertainty
+with_output_to_variable text {report_clock_min_period}
+foreach line [split [string trim $text] \n] {
+    if {![regexp {^(\S+) period_min = (\S+) fmax = \S+$} $line -> name period]} {
+        model_fail "cannot read the minimum period line: $line"
+    }
+    puts $report "period $name $period"
+}
+
+# Clock arrival and slew at every pin that its cell gives a minimum pulse width (flops,
+# clock gates and tiles), against the edges of its clock. The arrivals carry the derates
+# and no common path credit, because the model's one figure at its clock pin can't hold
+# that credit.
+set checked 0
+dict for {lib_cell lib_pins} $pulse_pins {
+    foreach cell [get_cells -quiet -filter "ref_name == $lib_cell" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] ni $lib_pins} continue
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] > 1} { model_fail "[get_full_name $pin] has [llength $clocks] clocks" }
+            foreach pin_clock $clocks {
+                set times [lmap time [list [$pin_clock period] {*}[$pin_clock waveform]] { format %.3f [sta::time_sta_ui $time] }]
+                set line [list pulse [get_full_name $pin] $lib_cell [get_property $pin lib_pin_name] [get_name $pin_clock] {*}$times]
+                foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall
+                        slew_max_rise slew_max_fall} {
+                    set value [get_property $pin $property]
+                    if {![string is double -strict $value]} { model_fail "no $property at [get_full_name $pin]" }
+                    lappend line [format %.3f $value]
+                }
+                puts $report [join $line]
+                incr checked
+            }
+        }
+    }
+}
+if {!$checked} { model_fail "no clock pin with a minimum pulse width found" }
 
 # The model leaves the derates of its delay arcs to the timer of the top, so clock to
 # output and the clock tree paths are timed without them.
