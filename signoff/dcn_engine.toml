@@ -15,18 +15,19 @@ synth = "build/dcn_engine/1_synth.v"
 def = "build/dcn_engine/results/10_metal_fix.def"
 gds = "build/dcn_engine/dcn_engine.gds"
 
-# Releases 1.2 and 1.3 are metal-only changes of release 1.1, whose routed engine the base
+# Releases 1.2 to 1.4 are metal-only changes of release 1.1, whose routed engine the base
 # build rebuilds from the 1.1 commit. The fixes of flow/engine/metal_fix.txt move one pin of a
-# hold buffer for the register-block reset, connect a spare AO22 that raises the ID and six spare
-# BUFx2 cells that drive tiles' scan enables. Their nets are routed on M1 to M3, with vias
-# down to the cells' pins, and a tile pin's net keeps its wiring on V3 and above, so the masks
-# M1, V1, M2, V2 and M3 change. The layers named here are the ones the fixes must leave as
-# they are, because the check holds every layer that it is given.
+# hold buffer for the register-block reset, connect a spare inverter, NOR2 and AO22 that set
+# the ID, six spare BUFx2 cells that drive tiles' scan enables and one that drives
+# chain_hold_out. Their nets are routed on M1 to M3, with vias down to the cells' pins, and
+# the net of a tile pin or an engine pin keeps its wiring on V3 and above, so the masks M1, V1,
+# M2, V2 and M3 change. The layers named here are the ones the fixes must leave as they are,
+# because the check holds every layer that it is given.
 [frozen]
 start = "build/base_1_1/build/dcn_engine/results/9_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the register-block reset erratum of release 1.1 and the tiles' scan enable slew of release 1.2 are fixed in metal with spare cells on the 1.1 base layers, and the ID gives the revision"
+reason = "the register-block reset erratum of release 1.1, the tiles' scan enable slew of release 1.2 and the chain_hold_out slew of release 1.3 are fixed in metal with spare cells on the 1.1 base layers, and the ID gives the revision"
 
 [[macro]]
 name = "mac_tile"
