@@ -209,7 +209,8 @@ floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
 SIGNOFF_STEPS := tile-gds tile-abstract engine-synth engine-gds engine-abstract antenna-views
 SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
     flat-timing clock-targets path-classes edge-classes edge-classes-fault model-check model-check-fault model-check-tile \
-    model-check-tile-fault array-check array-check-fault views-unchanged views-unchanged-fault \
+    model-check-tile-fault model-check-shift-fault model-check-tile-shift-fault model-check-tile-clock-fault \
+    flat-electrical flat-electrical-fault scan-shift-engine-fault array-check array-check-fault views-unchanged views-unchanged-fault \
     spare-check spare-check-fault handoff
 
 signoff:
