@@ -9,7 +9,8 @@ hazards. Findings R1 to R12 came from the first review. A second review of
 the revised plan found cases 1 to 6. Checking the plan against the RTL as
 built found cases 7 to 10, and a recount of the hold loop over the RTL's
 registers left it at 29 edges. A reading of release 1.1 against the
-interface specification found case 11. Every fix below is part of the
+interface specification found case 11, and readings of the sign-off method
+of releases 1.2 and 1.3 found cases 12 to 14. Every fix below is part of the
 specification. Tests are runs of the engine testbench, and runs are steps of
 the flow.
 
@@ -224,3 +225,38 @@ the flow.
        takes at the same edge. Made in metal with spare cells on the 1.1
        base layers, with the ID's REVISION raised to 0x02.
      - Test register_reset_apply, which fails on release 1.1.
+   * - 12
+     - The tile's timing views were written with wires estimated at
+       placement, and nothing compared them with the routed tile, while the
+       engine's sign-off, synthesis and views timed all sixteen tiles through
+       them. They put arcs up to 25 ps from the routed tile and gave each
+       tile's ``scan_en`` 4.2 fF in place of 21.6 fF. Found in release 1.2.
+     - serious
+     - The views are written from the extracted routed tile, with inputs
+       that share a net timed one at a time. The six tiles' ``scan_en`` pins
+       that this put over their slew limit are driven by spare buffers in
+       release 1.3.
+     - ``make model-check-tile`` at SS, TT and FF, 10 ps, with a fault;
+       ``make edge-classes``.
+   * - 13
+     - Flat timing of the engine checked slack only. The six tiles'
+       ``scan_en`` pins switched with up to 0.57 ns of slew at SS in releases
+       1.0 to 1.2, against 0.248 ns, and the tiles' own sign-off assumed a
+       BUFx4 at every input. Found in release 1.3.
+     - serious
+     - Flat analysis checks transition and capacitance on every net at SS in
+       both modes against the engine's bars, and each tile input's flat
+       transition against the slew that the tile's sign-off assumed.
+     - ``make flat-electrical``, which fails on the 1.2 layout and on a
+       weakened tile-pin driver.
+   * - 14
+     - The views of both levels were of functional mode only, so the
+       engine's shift sign-off never timed ``scan_en`` into the tiles (1,107.6
+       ps optimistic against flat), and the engine's views gave the NPU no
+       setup or hold on ``scan_en`` and ``test_mode``. Found in release 1.3.
+     - serious
+     - The tile's views carry ``scan_en`` and serve both modes. The engine
+       has shift views with ``scan_en``, ``test_mode`` and every ``scan_in``
+       bit, which the abutment check's shift sessions use.
+     - ``make model-check`` and ``model-check-tile`` in both modes, with
+       faults; ``make edge-classes`` in shift mode by class.

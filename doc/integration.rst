@@ -164,39 +164,45 @@ other side of the pins.
 east one at x = 393.228 um, and compares the layer, offset, width and depth
 of the 73 pin pairs. It then times the 73 chain nets between the engines
 with the engine's Liberty views at SS and FF, with 5% OCV and 30 ps of setup
-and 8 ps of hold uncertainty, in both modes. ``clk`` reaches both engines'
-pins at the same instant in these sessions, so any skew that the NPU leaves
-between neighbors comes off the slacks below, the hold slack at FF first.
+and 8 ps of hold uncertainty, in both modes, the shift views in shift mode.
+In shift mode it also times each of the 138 scan chains of the west engine
+into the same chain of the east one, through a link that the NPU is assumed
+to add: a BUFx4 at the west pin and another every 150 um at most over the
+Manhattan distance between the pins, on M4 and M5 with the kit's resistance
+and capacitance per um. Every slew and load limit between the engines and on
+the links must be met. ``clk`` reaches both engines' pins at the same instant
+in these sessions, so any skew that the NPU leaves between neighbors comes
+off the slacks below, the hold slack at FF first.
 
-.. list-table:: Abutment check
+.. list-table:: Abutment check, release 1.4
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 26 26 26
 
    * - Session
-     - Chain nets timed
+     - Nets timed
      - Worst setup
      - Worst hold
    * - func, SS
-     - 73 of 73
-     - +245.9 ps
-     - +232.8 ps
+     - 73 chain
+     - +292.9 ps
+     - +228.6 ps
    * - func, FF
-     - 73 of 73
-     - +605.7 ps
-     - +94.5 ps
+     - 73 chain
+     - +610.1 ps
+     - +93.2 ps
    * - shift, SS
-     - 73 of 73
-     - +9,245.9 ps
-     - +232.8 ps
+     - 73 chain, 138 scan
+     - +9,292.9 ps, scan +8,991.5 ps
+     - +228.6 ps, scan +619.6 ps
    * - shift, FF
-     - 73 of 73
-     - +9,605.7 ps
-     - +94.5 ps
+     - 73 chain, 138 scan
+     - +9,610.1 ps, scan +9,377.6 ps
+     - +93.2 ps, scan +340.0 ps
 
 In every session the worst setup path is on the hold chain, from
 ``u_hold.hold_out_q`` of the east engine to ``u_hold.hold_in_q`` of the west
-engine. The worst hold path is on chain bit 21 at FF (bit 17 at SS), from
-``u_spine.out_data_q[21]`` of the west engine to ``u_spine.chain_in_q[21]``
+engine. The worst hold path is on chain bit 17, from
+``u_spine.out_data_q[17]`` of the west engine to ``u_spine.chain_in_q[17]``
 of the east engine. None of the 73 pin pairs differs in layer, offset, width
 or depth.
 
@@ -379,6 +385,10 @@ Errata
        0.57 ns of slew at SS, over the tiles' limit of 0.248 ns
      - ID 0x44434E01 and 0x44434E02
      - release 1.3, ID 0x44434E03
+   * - ``chain_hold_out`` switches in 0.35 ns at SS into the neighbor's
+       ``chain_hold_in`` of 19 fF, over its driver's limit of 0.32 ns
+     - ID 0x44434E01 to 0x44434E03
+     - release 1.4, ID 0x44434E04
 
 The apply request crosses between the clocks as a pair of toggles, one in
 the register block and one in the core (specification, Configuration). In
@@ -409,7 +419,7 @@ the core's toggle takes at the same edge, so the copy is loaded at most once
 and a register-block reset never causes a load. The correction was made in
 metal only, with spare cells, on the base layers of release 1.1. The ID's low
 byte, REVISION, tells them apart: software reads the ID register once after
-power-up and uses the workaround while REVISION is 0x01. Release 1.3 keeps the
+power-up and uses the workaround while REVISION is 0x01. Releases 1.3 and 1.4 keep the
 correction.
 
 The scan enable reaches each tile through the top's scan enable tree. A tile's
@@ -424,6 +434,17 @@ timing of those parts, which follows the slow edge through the tiles' own
 buffers, met setup and hold in shift mode, so no wrong value is expected. The
 slow edge costs short-circuit current in the tiles' buffers at each change. Release 1.3 drives each of the six pins from a
 spare BUFx2 in the spine, made in metal only on the base layers of 1.1.
+
+The hold signal runs from each engine's ``chain_hold_out`` on its west edge
+to the western neighbor's ``chain_hold_in``, pin to pin. That input is 19 fF,
+most of it the wire of about 105 um inside the engine to its input buffer,
+and in parts up to ID 0x44434E03 an HB1xp67 at the output pin drives it, in
+0.35 ns at SS against that cell's limit of 0.32 ns. The engine's constraints
+had loaded every chain output with 4 fF. The chain's setup and hold were met
+with the slow edge in the abutment check (+275.6 ps and +93.2 ps), so no
+wrong value is expected. Release 1.4 drives the pin from a spare BUFx2, made
+in metal only on the base layers of 1.1, and its constraints load the pin
+with the neighbor's 19 fF.
 
 What the NPU guarantees
 =======================
@@ -464,10 +485,15 @@ engine's views are the following.
      - Layout of the engine with the sixteen tiles merged
      - Engine sign-off
    * - LEF
-     - Outline, pins and obstructions
-     - Abutment check
+     - Outline, pins and obstructions, and the gate and diffusion area on
+       each signal pin's net inside the engine
+     - Abutment check, ``make views-unchanged``
    * - Liberty at SS, TT and FF
      - Timing model of functional mode at each corner
+     - Model check at SS, TT and FF, abutment check at SS and FF
+   * - Liberty of shift mode at SS, TT and FF
+     - Timing model of shift mode at each corner, with setup and hold on
+       ``scan_en``, ``test_mode`` and every ``scan_in`` bit
      - Model check at SS, TT and FF, abutment check at SS and FF
    * - Netlist
      - Routed netlist without fill, decap, well-tap, end-cap and antenna
@@ -492,6 +518,16 @@ engine's views are the following.
 Both netlists are written from the routed database. Sign-off times the
 routed engine, with the tiles' views, at SS and FF in both modes.
 
+The NPU times functional mode with ``dcn_engine_ss.lib``, ``_tt`` and
+``_ff`` and shift and capture with ``dcn_engine_shift_ss.lib``, ``_tt`` and
+``_ff``. The shift views hold every arc of the functional ones and add
+``scan_en`` and ``test_mode``, which are free in them although shift holds
+``test_mode`` at 1, so that the NPU's analysis times the setting of both. At
+SS the engine needs ``scan_en`` up to 1.12 ns before a clock edge and
+``test_mode`` held up to 270 ps after it (166 ps at FF), at the model check's
+two characterization points. The NPU's clock tree reads the clock tree path arcs of
+either view, which are equal.
+
 The Liberty views of both levels are sign-off views. Each is written from the
 routed level with the parasitics of the sign-off extraction above, in a
 session that reads only its corner's cells, from the mode's constraints
@@ -500,77 +536,113 @@ one at a time, as the sign-off timer times them. The engine's views read the
 tiles' views of the same corner. Both levels give their clock tree paths as
 the mean early and late clock arrival at their port registers. The tile's
 views, which the engine's sign-off, its synthesis and its own views read, are
-also in the hand-off folder. Up to release 1.2 they were written from wires
+also in the hand-off folder. They serve both modes: written with ``scan_en``
+free, they hold every functional arc and add those of ``scan_en``, which the
+engine's functional mode holds at 0 (specification, Timing views). Up to release 1.2 they were written from wires
 estimated at placement, which put their arcs up to 25 ps from the routed tile
 and gave the tiles' ``scan_en`` 4.2 fF in place of 21.6 fF (Errata).
 
 ``make model-check`` and ``make model-check-tile`` compare each Liberty view
 with timing of the routed level at the same corner, with the same
 parasitics, at two characterization points (clock slew, data slew and outside
-load of 0 ps, 20 ps and 10 fF, and of 80 ps, 80 ps and 40 fF). Every port
-figure and the clock latency at the port registers (778 in the engine, 263 in
-the tile) must agree within 10 ps, and they do at every corner.
+load of 0 ps, 20 ps and 10 fF, and of 80 ps, 80 ps and 40 fF), in both modes:
+the engine's functional views against its functional constraints and its
+shift views against its shift constraints with ``test_mode`` free, and the
+tile's views against both of the tile's. Every port figure, the clock latency
+at the port registers (778 in the engine, 263 in the tile) and the minimum
+pulse width and period on ``clk`` must agree within 10 ps, and they do at
+every corner in both modes. An arc on an input that a mode holds constant is
+compared in the other mode.
 
-.. list-table:: Model check, release 1.3
+.. list-table:: Model check, release 1.4, worst difference in either mode
    :header-rows: 1
-   :widths: 12 10 20 36 22
+   :widths: 12 10 16 40 22
 
    * - Level
      - Corner
      - Worst difference
      - Figure
-     - Worst clock latency difference
+     - Pulse width and period
    * - engine
      - SS
      - 1.7 ps
      - late output of ``axi_rdata[12]``, fall
-     - -0.4 ps
+     - 0.1 ps
    * - engine
      - TT
      - 1.2 ps
      - late output of ``axi_rdata[12]``, rise
-     - -0.3 ps
+     - 0.1 ps
    * - engine
      - FF
-     - 0.8 ps
-     - late output of ``axi_awready``, fall
-     - -0.2 ps
+     - -1.0 ps
+     - early output of ``chain_out_data[16]``, fall
+     - 0.2 ps
    * - tile
      - SS
      - -2.5 ps
      - early output of ``res_data[79]``, fall
-     - -0.3 ps
+     - 0.2 ps
    * - tile
      - TT
      - -2.5 ps
      - early output of ``res_data[79]``, fall
-     - -0.2 ps
+     - 0.2 ps
    * - tile
      - FF
      - -2.5 ps
      - early output of ``res_data[79]``, fall
-     - -0.2 ps
+     - 0.2 ps
 
-The 1.3 LEF of the engine equals that of 1.1 and 1.2 in its outline, its
+The views' minimum pulse width is the widest pulse that any clock pin of the
+level needs at ``clk``, and their minimum period that of the register to
+register paths of the core clock, with the level's derates and setup
+uncertainty (892.5 ps in the engine and 957.5 ps in the tile at SS). A parent
+that adds its own uncertainty counts it twice.
+
+The 1.4 LEF of the engine equals that of 1.1 and 1.2 in its outline, its
 pins and its obstructions on V3 and above. Its obstructions on M2 and M3 are
-redrawn where the fix of 1.3 routed the scan enable again, 4 of 218
-rectangles on M2 and 23 of 8,493 on M3, all in the spine.
+redrawn where the fixes routed nets again, in the spine and beside
+``chain_hold_out``. The LEF adds the antenna data below to every signal pin
+and changes nothing else (``make views-unchanged``).
+
+Antenna data
+============
+
+Every signal pin of the engine's LEF states the gate area (ANTENNAGATEAREA)
+and the diffusion area (ANTENNADIFFAREA) that its net reaches inside the
+engine, in um2. ``flow/common/antenna_lef.py`` writes them from the routed
+layout: gate area as w times l of each transistor whose gate is on the net,
+from the kit's transistor netlists, and diffusion area as the active area of
+the layouts' drains and sources on the net, a shared drain counted once. The
+tile's LEF carries the same data, and the engine's figures count a tile's pin
+where a net reaches one. 435 of the engine's 868 signal pins carry gate area,
+0.00108 to 0.01296 um2, and 421 carry diffusion area, 0.0027 to 0.011016 um2;
+12 inputs that reach nothing inside the engine carry neither. An antenna check
+of the NPU can therefore count the gates behind each input pin and the
+drivers' diffusion behind each output pin. The LEF states no metal area of the
+engine's own wiring (ANTENNAPARTIALMETALAREA) and no antenna model, because the
+kit has no antenna rules, so neither level's wiring was checked for antennas
+and the NPU's check cannot rely on the engine's side of a pin.
 
 What was not checked
 ====================
 
-* The models' ``min_pulse_width`` and ``minimum_period`` arcs on ``clk`` are
-  not compared with the routed levels.
-* The Liberty views of both levels cover functional mode only. ``scan_en``
-  and ``test_mode`` have no arcs, so the abutment check's shift sessions use
-  the functional model with the 10 ns shift clock, and the engine's sign-off
-  in shift mode does not time ``scan_en`` into the tiles. Flat timing does,
-  with 6.5 ns of setup slack. The AXI4-Lite address bits
-  1:0, the reserved write data bits (15:12 and 31:28) and the constant
-  responses have no arcs either.
-* The LEF view has no antenna attributes, so the NPU's antenna check sees no
-  gate area or diode behind the engine's pins. It has no SYMMETRY statement
-  either, and the engine was placed and checked R0 only.
+* The AXI4-Lite address bits 1:0, the reserved write data bits (15:12 and
+  31:28) and the constant responses have no arcs in the views.
+* OpenSTA, which times the engine's sign-off, does not apply a timing group
+  of type ``minimum_period`` (OpenSTA's issue tracker, "Warnings about
+  related pins for minimum_period timing groups on clock pins"), so the
+  engine's sign-off does not hold the tiles to theirs. The model check
+  compares the group with the routed level, and the tiles' 957.5 ps at SS
+  lies inside the 1,000 ps period.
+* The concatenated scan path between engines was timed with an assumed NPU
+  wire (a BUFx4 at the west pin and every 150 um), not with the NPU's own.
+* The engine's hierarchical shift analysis reads ``scan_en`` into tile 14
+  9.6 ps later than flat timing does, because the tile's view holds that pin's
+  wire inside the tile as one capacitance.
+* The LEF view has no SYMMETRY statement, and the engine was placed and
+  checked R0 only.
 * Rows of more than two engines were not timed. The check times one pair,
   and every pair of a row is alike.
 * DRC of abutted engines was not run on a merged layout. The abutment check

@@ -527,7 +527,7 @@ read-only bits are ignored. Every response is OKAY. A byte lane whose
      - 7:0
      - REVISION
      - RO
-     - 0x03
+     - 0x04
      - Metal revision, raised by every metal-only change of the layout
    * - 0x04
      - CONTROL
@@ -628,10 +628,11 @@ read-only bits are ignored. Every response is OKAY. A byte lane whose
      - see text
      - Channel count in the configuration copy
 
-ID reads 0x44434E03. REVISION is 0x01 in parts of releases 1.0 and 1.1,
+ID reads 0x44434E04. REVISION is 0x01 in parts of releases 1.0 and 1.1,
 0x02 in release 1.2, which corrects the register-block reset described in the
-integration notes (Errata), and 0x03 from release 1.3, which also buffers the
-scan enable of six tiles. Software tells the revisions apart by this field
+integration notes (Errata), 0x03 in release 1.3, which also buffers the scan
+enable of six tiles, and 0x04 from release 1.4, which also buffers
+``chain_hold_out``. Software tells the revisions apart by this field
 alone.
 
 RO bits are read-only and RW bits read back what was written. A field is

@@ -985,6 +985,33 @@ port, 138 in all. The scan ports are declared in the RTL of both
 levels, with ``scan_out`` tied to 0 until scan insertion stitches the chains.
 A shift of 500 cycles at 100 MHz loads every chain in 5 us.
 
+Timing views
+------------
+
+Both levels are delivered with Liberty views at SS, TT and FF, written from
+the extracted routed layout, one corner in a session. The tile has one view
+for both modes. It is written with the shift constraints, in which
+``scan_en`` is free, so it carries the setup and hold of ``scan_en``. The
+functional constraints differ from the shift ones only in the case analysis
+on ``scan_en``, the period and the port budgets, and a timing model holds none
+of these, so every other arc of the view is the functional arc. At the
+model check's two characterization points all 854 figures of the functional
+view are equal in the merged view. In the engine's functional mode the case
+analysis at the engine's own ``scan_en`` port holds every tile's pin at 0, which
+takes the added arcs out again, and no functional path is added. One view also
+lets the engine's sign-off time its shift mode through the same files as its
+functional mode, since the sign-off command takes one Liberty file a corner
+for each macro.
+
+The engine has a view for each mode, because the NPU times the two modes
+apart. The shift view is written with ``scan_en`` and ``test_mode`` both free,
+although shift holds ``test_mode`` at 1, so that the NPU gets the setup and
+hold of its setting. Its other arcs equal the functional view's.
+
+In both levels the clock tree paths of a view are the mean arrival at the
+port registers of the functional ports. ``scan_en`` and ``test_mode`` reach
+every scan flop, so they are left out of that mean.
+
 Floorplan
 =========
 
@@ -1348,6 +1375,18 @@ keep their wiring on V3 and above, which the fix reaches on M3. Its masks are
 again M1, V1, M2, V2 and M3. ``eco/revision_1_3.patch`` holds the RTL change,
 the ID alone.
 
+Release 1.4 is again of that kind. Between two abutted engines,
+``chain_hold_out`` drives the neighbor's ``chain_hold_in``, which is 19 fF,
+most of it the neighbor's wire of about 105 um on M5 and M6 to its input
+buffer, where the engine's constraints had given every chain output 4 fF.
+The HB1xp67 at the pin switched in 0.35 ns at SS against its limit of
+0.32 ns. The constraints now load ``chain_hold_out`` with 19 fF in both
+modes, and a spare BUFx2 of group 00 drives the pin, with the HB1xp67
+driving the spare. The pin's net keeps its wiring on V3 and above. The ID
+reads 0x44434E04: bit 0 is cleared as in 1.2, bit 1 keeps its 1.1
+connection and a spare AO22 sets bit 2. ``eco/revision_1_4.patch`` holds
+the RTL change, the ID alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -1362,6 +1401,9 @@ the ID alone.
      - 1.1 base layers, masks M1 to M3 and V1, V2 changed
    * - 1.3
      - 0x44434E03
+     - 1.1 base layers, masks M1 to M3 and V1, V2 changed
+   * - 1.4
+     - 0x44434E04
      - 1.1 base layers, masks M1 to M3 and V1, V2 changed
 
 Clock tree
