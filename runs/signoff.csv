@@ -6,13 +6,13 @@ dcn_engine,core_area_um2,73895.4
 dcn_engine,die_area_um2,75381.8
 dcn_engine,excepted_endpoints,0
 dcn_engine,exceptions,3
-dcn_engine,hold_slack_ns,0.020391
+dcn_engine,hold_slack_ns,0.019943
 dcn_engine,period_ns,1
-dcn_engine,power_mw,111.665
-dcn_engine,setup_slack_ns,0.047534
-dcn_engine,synth_cells,16176
-dcn_engine,timed_endpoints,26487
-dcn_engine,wire_length_um,328574
+dcn_engine,power_mw,111.666
+dcn_engine,setup_slack_ns,0.047887
+dcn_engine,synth_cells,16190
+dcn_engine,timed_endpoints,26503
+dcn_engine,wire_length_um,328733
 mac_tile,bench_cycles,1416
 mac_tile,bench_cycles_per_pixel_tap,16
 mac_tile,cell_area_um2,2278.58
