@@ -175,9 +175,12 @@ ENGINE_GDS_ARGS = --def $(ENGINE_FINAL).def --top $(ENGINE) \
   --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEF_FILES)) --lef $(TILE_LEF) \
   $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  $(if $(wildcard $(TILE_GDS)),--gds $(TILE_GDS),--abstract mac_tile)
+  --gds $(TILE_GDS)
 
-$(ENGINE_BUILD)/gds.stamp: $(ENGINE_FINAL).odb $(ENGINE_SCRIPTS)/gds.py $(TILE_LEF) $(wildcard $(TILE_GDS)) FORCE
+# the tile's GDS is a prerequisite, not a file that may be there when make starts: in a clean
+# build it is not, so its checksum was missing from the stamp of the first stream-out, and the
+# next make streamed the engine again with new dates
+$(ENGINE_BUILD)/gds.stamp: $(ENGINE_FINAL).odb $(ENGINE_SCRIPTS)/gds.py $(TILE_LEF) $(TILE_GDS) FORCE
 	@$(call stamp,$@,$(ENGINE_FINAL).def $(filter-out %.odb FORCE,$^),$(PYTHON_EXE) $(ENGINE_GDS_ARGS))
 
 $(ENGINE_BUILD)/$(ENGINE).gds: $(ENGINE_BUILD)/gds.stamp
