@@ -248,7 +248,7 @@ the flow.
        both modes against the engine's bars, and each tile input's flat
        transition against the slew that the tile's sign-off assumed.
      - ``make flat-electrical``, which fails on the 1.2 layout and on a
-       weakened tile-pin driver.
+       weakened tile-pin driver (``runs/15_release_1_4.rst``).
    * - 14
      - The views of both levels were of functional mode only, so the
        engine's shift sign-off never timed ``scan_en`` into the tiles (1,107.6
@@ -259,4 +259,5 @@ the flow.
        has shift views with ``scan_en``, ``test_mode`` and every ``scan_in``
        bit, which the abutment check's shift sessions use.
      - ``make model-check`` and ``model-check-tile`` in both modes, with
-       faults; ``make edge-classes`` in shift mode by class.
+       faults; ``make edge-classes`` in shift mode by class
+       (``runs/15_release_1_4.rst``).

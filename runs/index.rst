@@ -146,3 +146,12 @@ what was run, what failed and what changed next.
      - 3 (1.1's global route)
      - 0; engine 1.3 233 of 800 windows, all 19 of the fix; 1.2 592 of 800
      - 2,279 tile, 3,120 engine
+   * - `15_release_1_4 <15_release_1_4.rst>`_
+     - both
+     - views of both modes, flat limits, metal-only fix of chain_hold_out on the 1.1 base, sign-off under the release bars, SIGNOFF PASS at both levels
+     - +42.7 tile, +47.9 engine
+     - 0
+     - +11.6 tile, +19.9 engine (FF)
+     - 3 (1.1's global route)
+     - 0; engine 1.4 525 of 800 windows, all 24 of the fix
+     - 2,279 tile, 3,120 engine
