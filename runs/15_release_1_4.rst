@@ -19,8 +19,10 @@ antenna LEFs of both levels, ran the sign-off command at each level under the re
 then the project's own checks and ``make handoff``. An earlier release run of the same commit
 was cut off in the engine's sign-off when its machine was restarted; this one ran from an
 empty folder again. The figures of ``runs/signoff.csv`` were written before, in whole runs
-with ``--record`` on the same layouts, and the sign-off command's record check found this
-run's figures equal to them (16 of 16).
+with ``--record`` on the same layouts. The sign-off command's record check found this run's
+main figures within 2% of them (16 of 16 at each level), and every figure that the run
+printed equals the recorded one to the digits printed (engine setup +47.887 ps, hold
++19.943 ps, 16,190 synthesized cells, 26,503 endpoints).
 
 The run also showed a fault of the build. The stamp of the engine's stream-out listed the
 tile's GDS only if that file was there when make started, which in a clean build it is not,
@@ -313,13 +315,13 @@ DRC
 
 The sign-off command's DRC deck runs on 160 of the engine's 800 windows of 9.8 by 9.6 um a
 run; ``--seed`` draws others. While the rest ran, the 1.4 engine was drawn again with
-``--seed`` 2, 3, 4, 5, 6, 7, 8, 9 and 22, two or three at a time with four cores each,
-each with its own ``--out``, in a second checkout of 431956a whose build folder held
-copies of the release's judged DEF and GDS. Since the release's ``make handoff`` streamed
-the engine's GDS again (see above), ``make drc-coverage-engine`` was given that judged
-copy with ``DRC_ENGINE_GDS``. With the release run's own draw, 525 of 800 windows are
-checked, 0 markers in every run, among them all 24 windows that the 29 nets of the fix
-cross::
+``--seed`` 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23,
+24, 25, 26, 27 and 28, two or three at a time with four cores each, each with its own
+``--out``, in a second checkout of 431956a whose build folder held copies of the release's
+judged DEF and GDS. Since the release's ``make handoff`` streamed the engine's GDS again
+(see above), ``make drc-coverage-engine`` was given that judged copy with
+``DRC_ENGINE_GDS``. With the release run's own draw, 748 of 800 windows are checked, 0
+markers in every run, among them all 24 windows that the 29 nets of the fix cross::
 
     run                                              drc   markers   stock minutes windows   new
     release run                                      pass        0   77266    23.1     160   160
@@ -331,49 +333,56 @@ cross::
     --seed 7                                         pass        0   77810    25.6     160    29
     --seed 8                                         pass        0   77550    26.5     160    28
     --seed 9                                         pass        0   77483    26.4     160    22
-    --seed 22                                        pass        0   77901    26.1     160    20
-    covered 525 of 800 windows (65.6%)
+    --seed 10                                        pass        0   76610    24.6     160    25
+    --seed 11                                        pass        0   77729    24.9     160    25
+    --seed 12                                        pass        0   77406    23.7     160    24
+    --seed 13                                        pass        0   75991    23.8     160    18
+    --seed 14                                        pass        0   77165    25.0     160    23
+    --seed 15                                        pass        0   77743    25.2     160    11
+    --seed 16                                        pass        0   77425    22.5     160    12
+    --seed 17                                        pass        0   75975    22.9     160    15
+    --seed 18                                        pass        0   77336    21.5     160    10
+    --seed 19                                        pass        0   76082    21.3     160    12
+    --seed 20                                        pass        0   77848    21.7     160    11
+    --seed 21                                        pass        0   77936    22.0     160     6
+    --seed 22                                        pass        0   77901    26.1     160     6
+    --seed 23                                        pass        0   77621    24.5     160    11
+    --seed 24                                        pass        0   76533    24.1     160    14
+    --seed 25                                        pass        0   76988    25.2     160     9
+    --seed 26                                        pass        0   76081    22.3     160     5
+    --seed 27                                        pass        0   76514    21.0     160     2
+    --seed 28                                        pass        0   76337    21.9     160     4
+    covered 748 of 800 windows (93.5%)
     region     windows covered not covered
     spine           80      80           0
-    channel        252     165          87
-    edge            84      45          39
-    over_tile      384     235         149
-    total          800     525         275
-    windows with a top-level cell (taps and fillers not counted) or a chain pin: 132, covered 128
+    channel        252     239          13
+    edge            84      77           7
+    over_tile      384     352          32
+    total          800     748          52
+    windows with a top-level cell (taps and fillers not counted) or a chain pin: 132, covered 132
 
-Each draw added fewer new windows than the one before it, and the draws are random, so the
-channel and edge windows could not be aimed at. The windows of 1.4 that hold a top-level
-cell and are still unchecked, 1 to 7 cells each::
-
-    ( 9,  1)  x   88.476 to   98.307  y    9.585 to   19.170  channel   cells    3 pins   0
-    ( 4,  3)  x   39.323 to   49.154  y   28.755 to   38.340  channel   cells    1 pins   0
-    ( 4,  6)  x   39.323 to   49.154  y   57.510 to   67.095  channel   cells    7 pins   0
-    ( 0,  8)  x    0.000 to    9.831  y   76.680 to   86.265  edge      cells    2 pins   0
-
-The draws of 1.2 checked all 4.
+The draws are random, so the channel and edge windows could not be aimed at, and the new
+windows of a draw fell from 69 at the second to 2 to 6 at the last four; the 28 draws left no
+window with a top-level cell or a chain pin unchecked. Seeds 11 to 22 were also drawn on 1.2,
+and every window that the draws of 1.4 left unchecked was unchecked on 1.2 as well.
 
 1.4 differs from 1.2 only in windows that the nets of either release's fix cross: the 5 of
 1.2 are among the 24 of 1.4, and all 24 are checked on 1.4. Outside them both layouts hold
 the 1.1 base's wiring, so the whole run and twelve draws of 1.2, whose windows
 ``runs/14_release_1_3.rst`` lists, stand for 1.4 there. Of the 64 channel and 23 edge
-windows that no draw of 1.2 had checked, the draws of 1.4 checked 36 and 8. The windows
+windows that no draw of 1.2 had checked, the draws of 1.4 checked 51 and 16. The windows
 that no draw of either layout has checked, as (column, row) from the south-west corner,
 column 0 to 39 and row 0 to 19::
 
-    channel (28):
-      (14,1) (25,1) (14,2) (30,2) (15,3) (35,3) (15,4) (19,4) (4,5) (14,5) (29,5)
-      (35,5) (10,6) (20,6) (34,6) (35,6) (25,7) (5,13) (4,14) (29,14) (34,14) (4,16)
-      (35,16) (14,17) (25,17) (5,18) (9,18) (5,19)
-    edge (15):
-      (16,0) (21,0) (38,0) (39,1) (39,2) (39,11) (0,14) (0,17) (2,19) (3,19) (7,19)
-      (12,19) (18,19) (28,19) (37,19)
-    over_tile (60):
-      (8,2) (28,2) (2,3) (3,3) (11,3) (12,3) (17,3) (2,4) (7,4) (16,4) (17,4) (28,4)
-      (32,4) (6,5) (7,5) (23,5) (38,5) (2,6) (12,6) (28,6) (2,7) (3,7) (8,7) (11,7)
-      (16,7) (17,7) (26,7) (33,7) (1,8) (36,8) (1,11) (17,11) (37,11) (38,11) (13,12)
-      (33,12) (2,13) (23,13) (26,13) (28,13) (33,13) (37,13) (3,14) (7,14) (1,15)
-      (2,15) (16,15) (38,15) (12,16) (31,16) (36,16) (38,16) (12,17) (13,17) (26,17)
-      (27,17) (36,17) (37,17) (13,18) (27,18)
+    channel (13):
+      (30,2) (15,3) (4,5) (14,5) (29,5) (10,6) (20,6) (25,7) (5,13) (4,16) (35,16)
+      (25,17) (9,18)
+    edge (7):
+      (21,0) (38,0) (39,2) (0,17) (2,19) (3,19) (7,19)
+    over_tile (32):
+      (28,2) (3,3) (12,3) (2,4) (28,4) (32,4) (6,5) (23,5) (38,5) (28,6) (3,7) (8,7)
+      (11,7) (17,7) (33,7) (1,8) (1,11) (37,11) (38,11) (33,12) (2,13) (23,13) (26,13)
+      (33,13) (1,15) (2,15) (12,16) (31,16) (36,16) (13,17) (36,17) (13,18)
 
 Build after the release
 =======================

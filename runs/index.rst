@@ -153,5 +153,5 @@ what was run, what failed and what changed next.
      - 0
      - +11.6 tile, +19.9 engine (FF)
      - 3 (1.1's global route)
-     - 0; engine 1.4 525 of 800 windows, all 24 of the fix
+     - 0; engine 1.4 748 of 800 windows, all 24 of the fix
      - 2,279 tile, 3,120 engine
