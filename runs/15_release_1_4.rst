@@ -400,4 +400,5 @@ CI
 ==
 
 ``.ci/run`` on a clean clone of bf3d47f, with an empty HOME and only PATH and FLOW_HOME
-set, ran ``make test`` in 10 minutes 36 seconds and passed.
+set, ran ``make test`` in 10 minutes 36 seconds and passed, and on a clean clone of d0a99ac,
+the commit before this paragraph, in 9 minutes 52 seconds.
