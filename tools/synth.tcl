@@ -28,11 +28,20 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -seed 0 -stages $out/stages
+# the workload's activity sets sizes, structure and clock gates for power
+if {[info exists env(ACTIVITY_VCD)]} {
+    read_activity -scope $env(ACTIVITY_SCOPE) $env(ACTIVITY_VCD)
+}
+if {[info exists env(CLOCK_GATING_EXCEPT)]} {
+    set_clock_gating -except $env(CLOCK_GATING_EXCEPT)
+}
+
+synthesize -seed 0 -goal power -stages $out/stages
 
 write_netlist $out/$design.v
 write_register_record $out/registers.tsv
 report_design_area
+report_results -power
 report_wns
 report_tns
 report_checks -path_count 5
