@@ -4,6 +4,16 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS := 4
 OPENROAD ?= openroad
 
+# the release that the views carry as a property; 2.0 is a new base of 1.4's RTL
+RELEASE := 2.0
+RELEASE_VIEW := flow/common/release_view.py
+
+# Setup floor at SS: a metal fix with one spare gate driving 20 um of wire costs a path this
+# much (checks/floor), and power recovery keeps 5 ps above it for what sign-off's extraction
+# reads differently
+SETUP_FLOOR := 32
+RECOVERY_FLOOR := 37
+
 # kit views at the slow corner, LVT first
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_NAMES := LVT RVT SLVT
@@ -19,6 +29,10 @@ export CELL_LEF_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_
 # ease routing congestion
 export DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
 
+# The tile takes the smallest cells too: on the workload they cut its logic's power by a
+# quarter, and the tile routes on M2 to M5 without a violation (runs/16).
+TILE_DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+
 .DEFAULT_GOAL := ci-tile
 .DELETE_ON_ERROR:
 .PRECIOUS: %.picture.stamp
@@ -31,6 +45,8 @@ FORCE:
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
     if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
+include flow/activity.mk
+
 # mac_tile
 TILE := mac_tile
 TILE_BUILD := build/$(TILE)
@@ -39,6 +55,7 @@ TILE_SDC_FILES := $(sort $(wildcard constraints/$(TILE)/*.sdc))
 LAYOUT_COMMON := flow/common/libraries.tcl flow/common/timing.tcl flow/common/supply.tcl
 
 $(TILE_BUILD)/%: export DESIGN := $(TILE)
+$(TILE_BUILD)/%: export DONT_USE := $(TILE_DONT_USE)
 $(TILE_BUILD)/%: export SDC_FILE := constraints/$(TILE)/func.sdc
 
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -48,11 +65,16 @@ tile-check: $(TILE_BUILD)/5_global_place.checked
 tile-equivalence: $(TILE_BUILD)/5_global_place.proved
 ci-tile: tile-check tile-equivalence
 
-$(TILE_BUILD)/1_synth.stamp: $(TILE_RTL) tools/synth.tcl $(TILE_SDC_FILES) FORCE
-	@$(call stamp,$@,$(TILE_RTL) tools/synth.tcl $(TILE_SDC_FILES),$(SYNTHESIS_VERSION) $(THREADS) $(DONT_USE) $(LIBERTY_FILES))
+$(TILE_BUILD)/1_synth.stamp: $(TILE_RTL) tools/synth.tcl $(TILE_SDC_FILES) $(WORKLOAD_VCD) FORCE
+	@$(call stamp,$@,$(TILE_RTL) tools/synth.tcl $(TILE_SDC_FILES) $(WORKLOAD_VCD),$(SYNTHESIS_VERSION) $(THREADS) $(DONT_USE) $(LIBERTY_FILES) $(TILE_ACTIVITY_SCOPE))
+
+# the tile whose activity the sign-off command takes for the tile's power
+TILE_ACTIVITY_SCOPE := $(BENCH_TOP)/dut/u_tile_00
 
 $(TILE_BUILD)/1_synth.v: export SYNTH_DIR := $(TILE_BUILD)/synth
 $(TILE_BUILD)/1_synth.v: export RTL_FILES := $(TILE_RTL)
+$(TILE_BUILD)/1_synth.v: export ACTIVITY_VCD := $(WORKLOAD_VCD)
+$(TILE_BUILD)/1_synth.v: export ACTIVITY_SCOPE := $(TILE_ACTIVITY_SCOPE)
 $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/1_synth.stamp
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(TILE_BUILD)/1_synth.log)
@@ -68,7 +90,7 @@ $(TILE_BUILD)/2_floorplan.odb: export OUT_DEF := $(TILE_BUILD)/2_floorplan.def
 $(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/2_floorplan.stamp
 	$(call layout,flow/tile/floorplan.tcl,$(TILE_BUILD)/2_floorplan.log)
 
-$(TILE_BUILD)/3_grid.stamp: $(TILE_BUILD)/2_floorplan.odb flow/tile/grid.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
+$(TILE_BUILD)/3_grid.stamp: $(TILE_BUILD)/2_floorplan.odb flow/tile/grid.tcl flow/tile/pins.txt $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(THREADS))
 
 $(TILE_BUILD)/3_grid.odb: export IN_DB := $(TILE_BUILD)/2_floorplan.odb
@@ -86,13 +108,18 @@ $(TILE_BUILD)/4_scan.odb: export OUT_DEF := $(TILE_BUILD)/4_scan.def
 $(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/4_scan.stamp
 	$(call layout,flow/tile/scan_swap.tcl,$(TILE_BUILD)/4_scan.log)
 
+# placement density: 0.85 against 0.62 took 3% off the tile's power at the tree, on the
+# workload's activity, by shorter data wires (runs/16)
+TILE_PLACE_DENSITY := 0.85
+
 $(TILE_BUILD)/5_global_place.stamp: $(TILE_BUILD)/4_scan.odb flow/tile/global_place.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(THREADS))
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(THREADS) $(TILE_PLACE_DENSITY))
 
 $(TILE_BUILD)/5_global_place.odb: export IN_DB := $(TILE_BUILD)/4_scan.odb
 $(TILE_BUILD)/5_global_place.odb: export OUT_DB := $(TILE_BUILD)/5_global_place.odb
 $(TILE_BUILD)/5_global_place.odb: export OUT_DEF := $(TILE_BUILD)/5_global_place.def
 $(TILE_BUILD)/5_global_place.odb: export OUT_NETLIST := $(TILE_BUILD)/5_global_place.v
+$(TILE_BUILD)/5_global_place.odb: export PLACE_DENSITY := $(TILE_PLACE_DENSITY)
 $(TILE_BUILD)/5_global_place.odb: export CHAIN_REPORT := $(TILE_BUILD)/scan_chains.txt
 $(TILE_BUILD)/5_global_place.odb: $(TILE_BUILD)/5_global_place.stamp
 	$(call layout,flow/tile/global_place.tcl,$(TILE_BUILD)/5_global_place.log)
@@ -146,6 +173,7 @@ clean-tile:
 
 include flow/tile_backend.mk
 include checks/checks.mk
+include checks/power.mk
 include flow/abstract.mk
 include flow/engine.mk
 include checks/timing.mk
@@ -198,8 +226,8 @@ floorplan-check-fault: $(TILE_BUILD)/5_global_place.odb
 
 # the engine's placed floorplan
 .PHONY: floorplan-check-engine
-floorplan-check-engine: $(ENGINE_BASE_RESULTS)/4_place.odb
-	python3 checks/floorplan.py engine $(ENGINE_BASE_RESULTS)/4_place.def --lef $(TILE_LEF) \
+floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
+	python3 checks/floorplan.py engine $(ENGINE_RESULTS)/4_place.def --lef $(TILE_LEF) \
 	    $(addprefix --lef ,$(CELL_LEF_FILES)) --settings flow/engine/settings.tcl
 
 # every level from RTL to GDS and its views, the sign-off command at each level, then the
@@ -277,4 +305,4 @@ doc/pictures/mac_tile.jpg: $(TILE_BUILD)/mac_tile.jpg.stamp
 	    openroad -no_splash -gui -threads $(THREADS) flow/common/picture.tcl > $(TILE_BUILD)/doc_picture.log 2>&1
 
 $(eval $(call engine_picture,doc/pictures/dcn_engine.jpg,$(ENGINE_PICTURE_STAGE),PICTURE_WIDTH=800))
-$(eval $(call engine_picture,doc/pictures/dcn_engine_congestion.jpg,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION= PICTURE_WIDTH=800))
+$(eval $(call engine_picture,doc/pictures/dcn_engine_congestion.jpg,$(ENGINE_RESULTS)/6_global_route,PICTURE_CONGESTION= PICTURE_WIDTH=800))

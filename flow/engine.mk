@@ -5,17 +5,7 @@ ENGINE_REPORTS := $(ENGINE_BUILD)/reports
 ENGINE_LOGS := $(ENGINE_BUILD)/logs
 ENGINE_SCRIPTS := flow/engine
 
-# Releases 1.2 and 1.3 change only the metal of release 1.1. Their base layers are the routed
-# engine of the 1.1 commit, built in a folder of its own from that commit's sources with its
-# own tile, and the fix is one stage on that database. The stages of the full flow stay in
-# flow/engine as the 1.1 commit holds them, and the base build runs them.
-ENGINE_BASE_COMMIT := 9f85afb
-ENGINE_BASE := build/base_1_1
-ENGINE_BASE_BUILD := $(ENGINE_BASE)/build/$(ENGINE)
-ENGINE_BASE_RESULTS := $(ENGINE_BASE_BUILD)/results
-ENGINE_BASE_DB := $(ENGINE_BASE_RESULTS)/9_final.odb
-ENGINE_FINAL := $(ENGINE_RESULTS)/10_metal_fix
-ENGINE_FIX_LIST := $(ENGINE_SCRIPTS)/metal_fix.txt
+ENGINE_FINAL := $(ENGINE_RESULTS)/9_final
 
 ENGINE_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 ENGINE_SDC ?= constraints/$(ENGINE)/func.sdc
@@ -53,8 +43,8 @@ ENGINE_HOLD_MARGIN ?= 20
 ENGINE_OVERFLOW_LIMIT ?= 5
 
 # the top's stitched netlist and chain list; the scan shift check reads the chain list
-ENGINE_STITCHED := $(ENGINE_BASE_BUILD)/scan_stitched.v
-ENGINE_CHAINS := $(ENGINE_BASE_BUILD)/scan_chains.txt
+ENGINE_STITCHED := $(ENGINE_BUILD)/scan_stitched.v
+ENGINE_CHAINS := $(ENGINE_BUILD)/scan_chains.txt
 
 ENGINE_ENV = THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
   FAST_LIBERTY_FILES="$(subst _SS_,_FF_,$(LIBERTY_FILES))" \
@@ -62,6 +52,7 @@ ENGINE_ENV = THREADS=$(THREADS) TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) TILE_F
   ENGINE_RESULTS=$(ENGINE_RESULTS) ENGINE_REPORTS=$(ENGINE_REPORTS) \
   ENGINE_SCAN_NETLIST=$(ENGINE_STITCHED) ENGINE_SCAN_CHAINS=$(ENGINE_CHAINS) \
   ENGINE_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) ENGINE_HOLD_MARGIN=$(ENGINE_HOLD_MARGIN) \
+  ENGINE_SETUP_FLOOR=$(RECOVERY_FLOOR) \
   ENGINE_OVERFLOW_LIMIT=$(ENGINE_OVERFLOW_LIMIT) \
   ENGINE_SPINE_HEIGHT=$(ENGINE_SPINE_HEIGHT) ENGINE_CHANNEL_WIDTH=$(ENGINE_CHANNEL_WIDTH)
 
@@ -87,20 +78,24 @@ tcl_sources = $(sort $(1) $(foreach script,$(shell sed -nE \
 
 engine: engine-gds engine-pictures
 engine-synth: $(ENGINE_NETLIST)
-engine-floorplan: $(ENGINE_BASE_RESULTS)/1_floorplan.odb
-engine-power: $(ENGINE_BASE_RESULTS)/2_power.odb
-engine-scan: $(ENGINE_BASE_RESULTS)/3_scan.odb
-engine-place: $(ENGINE_BASE_RESULTS)/4_place.odb
-engine-clock: $(ENGINE_BASE_RESULTS)/5_clock.odb
-engine-global-route: $(ENGINE_BASE_RESULTS)/6_global_route.odb
-engine-route: $(ENGINE_BASE_RESULTS)/7_route.odb
-engine-eco: $(ENGINE_BASE_RESULTS)/8_eco.odb
+engine-floorplan: $(ENGINE_RESULTS)/1_floorplan.odb
+engine-power: $(ENGINE_RESULTS)/2_power.odb
+engine-scan: $(ENGINE_RESULTS)/3_scan.odb
+engine-place: $(ENGINE_RESULTS)/4_place.odb
+engine-clock: $(ENGINE_RESULTS)/5_clock.odb
+engine-global-route: $(ENGINE_RESULTS)/6_global_route.odb
+engine-route: $(ENGINE_RESULTS)/7_route.odb
+engine-eco: $(ENGINE_RESULTS)/8_eco.odb
 engine-final: $(ENGINE_FINAL).odb
 engine-gds: $(ENGINE_BUILD)/$(ENGINE).gds
 
 # synthesis, with the tile kept as a box timed by its slow-corner model
-$(ENGINE_BUILD)/1_synth.stamp: $(ENGINE_RTL) tools/synth.tcl $(ENGINE_FUNC_CONSTRAINTS) $(TILE_LIB) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^),$(call engine_settings,SYNTHESIS_VERSION THREADS DONT_USE LIBERTY_FILES))
+$(ENGINE_BUILD)/1_synth.stamp: $(ENGINE_RTL) tools/synth.tcl $(ENGINE_FUNC_CONSTRAINTS) $(TILE_LIB) $(WORKLOAD_VCD) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(call engine_settings,SYNTHESIS_VERSION THREADS DONT_USE LIBERTY_FILES ENGINE_UNGATED))
+
+# Registers at the engine's ports keep a free clock, so that their arrivals stay within the
+# port budgets without balancing the tree across the gates that synthesis adds.
+ENGINE_UNGATED := u_spine.out_data_q* u_psum_output.u_psum_queue.data_q*
 
 $(ENGINE_NETLIST): private export DESIGN := $(ENGINE)
 $(ENGINE_NETLIST): private export SYNTH_DIR := $(ENGINE_BUILD)/synth
@@ -108,66 +103,40 @@ $(ENGINE_NETLIST): private export RTL_FILES := $(ENGINE_RTL)
 $(ENGINE_NETLIST): private export SDC_FILE := $(ENGINE_SDC)
 $(ENGINE_NETLIST): private export BLACKBOXES := mac_tile
 $(ENGINE_NETLIST): private export MACRO_LIBERTY_FILES := $(TILE_LIB)
+$(ENGINE_NETLIST): private export ACTIVITY_VCD := $(WORKLOAD_VCD)
+$(ENGINE_NETLIST): private export ACTIVITY_SCOPE := $(BENCH_TOP)/dut
+$(ENGINE_NETLIST): private export CLOCK_GATING_EXCEPT := $(ENGINE_UNGATED)
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/1_synth.stamp
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(ENGINE_LOGS)
 	THREADS=$(THREADS) $(call synthesize,$(ENGINE_LOGS)/1_synth.log)
 	$(let LIBERTY_FILES,$(LIBERTY_FILES) $(TILE_LIB),$(call count_cells,$(ENGINE),$(SYNTH_DIR)/$(ENGINE).v,$(ENGINE_BUILD)/1_synth.cells.rpt))
 	cp $(SYNTH_DIR)/$(ENGINE).v $@
 
-# the base build's own make sees none of this one's settings, and its stages rerun only
-# when their inputs change
-$(ENGINE_BASE_DB): FORCE
-	@mkdir -p $(ENGINE_BASE)
-	git archive --format=tar $(ENGINE_BASE_COMMIT) | tar -x -C $(ENGINE_BASE) || \
-	  { echo "the base layers need commit $(ENGINE_BASE_COMMIT) in this repository's history"; exit 1; }
-	(cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) engine-final) \
-	  > $(ENGINE_BASE).log 2>&1 || { tail -20 $(ENGINE_BASE).log; exit 1; }
+# layout stages, each from the last one's database, rerun when the content of a script or input
+# or the value of a setting changes
+# $(call engine_stage,STAGE,SCRIPT,INPUTS,SETTINGS)
+define engine_stage
+$(ENGINE_RESULTS)/$(1).stamp: $(3) $(call tcl_sources,$(ENGINE_SCRIPTS)/$(2).tcl) $(LAYOUT_HOOKS) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) $(4)))
 
-# The tile of the base build must be this tile: the same LEF and DEF, byte for byte, and the
-# same GDS apart from its dates. Its Liberty views are not compared, because this build
-# writes them from the sign-off extraction and the base commit from placement estimates.
-ENGINE_BASE_TILE := $(ENGINE_BASE)/build/$(TILE)
-$(ENGINE_BASE)/tile.checked: $(ENGINE_BASE_DB) $(TILE_LEF) $(TILE_GDS) checks/gds_equal.py
-	for file in $(notdir $(TILE_LEF)) 9_final.def; do \
-	  cmp $(ENGINE_BASE_TILE)/$$file $(TILE_BUILD)/$$file || { echo "the base layers hold another tile"; exit 1; }; done
-	(cd $(ENGINE_BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) $(TILE_GDS)) \
-	  >> $(ENGINE_BASE).log 2>&1 || { tail -20 $(ENGINE_BASE).log; exit 1; }
-	python3 checks/gds_equal.py $(ENGINE_BASE_TILE)/$(notdir $(TILE_GDS)) $(TILE_GDS) || \
-	  { echo "the base layers hold another tile"; exit 1; }
-	touch $@
-
-# the fix, a stage on the base database: the connections, the fix's nets routed alone on
-# the fix's layers up to the wiring that macro pins keep on the layers above, and the final
-# database with their wiring
-ENGINE_FIX_LAYERS := M2-M3
-ENGINE_FIX_SCRIPTS := $(foreach script,metal_fix metal_fix_route metal_fix_final,$(call tcl_sources,$(ENGINE_SCRIPTS)/$(script).tcl))
-ENGINE_FIX_ENV = $(ENGINE_ENV) ENGINE_BASE_DB=$(ENGINE_BASE_DB) METAL_FIX_LIST=$(ENGINE_FIX_LIST) \
-  METAL_FIX_STAGE=$(notdir $(ENGINE_FINAL)) METAL_FIX_LAYERS=$(ENGINE_FIX_LAYERS)
-ENGINE_FIX_LOG := $(ENGINE_LOGS)/$(notdir $(ENGINE_FINAL))
-ENGINE_FIX_CHANGES := $(ENGINE_REPORTS)/$(notdir $(ENGINE_FINAL)).changes
-
-$(ENGINE_FINAL).stamp: $(ENGINE_BASE_DB) $(ENGINE_BASE)/tile.checked $(ENGINE_FIX_LIST) $(ENGINE_SCENES) \
-    $(sort $(ENGINE_FIX_SCRIPTS)) $(ENGINE_SCRIPTS)/metal_fix_wires.py $(LAYOUT_HOOKS) FORCE
-	@$(call stamp,$@,$(filter-out %.checked FORCE,$^),$(call engine_settings,$(ENGINE_LAYOUT_SETTINGS) ENGINE_FIX_LAYERS))
-
-$(ENGINE_FINAL).odb: $(ENGINE_FINAL).stamp
+$(ENGINE_RESULTS)/$(1).odb: $(ENGINE_RESULTS)/$(1).stamp
 	@mkdir -p $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)
-	$(ENGINE_FIX_ENV) $(call layout,$(ENGINE_SCRIPTS)/metal_fix.tcl,$(ENGINE_FIX_LOG)_connect.log)
-	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py stacks $(ENGINE_BASE_RESULTS)/9_final.def $(ENGINE_FINAL).unrouted.def \
-	  $(ENGINE_FINAL).nets --lef $(TILE_LEF) --out $(ENGINE_FINAL).stacks
-	METAL_FIX_DEF=$(ENGINE_FINAL).unrouted.def METAL_FIX_STACKS=$(ENGINE_FINAL).stacks $(ENGINE_FIX_ENV) \
-	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_route.tcl,$(ENGINE_FIX_LOG)_route.log)
-	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py wires $(ENGINE_FINAL).routed.def $(ENGINE_FINAL).nets \
-	  --stacks $(ENGINE_FINAL).stacks --out $(ENGINE_FINAL).wires
-	METAL_FIX_WIRES=$(ENGINE_FINAL).wires $(ENGINE_FIX_ENV) \
-	  $(call layout,$(ENGINE_SCRIPTS)/metal_fix_final.tcl,$(ENGINE_FIX_LOG).log)
-	python3 $(ENGINE_SCRIPTS)/metal_fix_wires.py compare $(ENGINE_BASE_RESULTS)/9_final.def $(ENGINE_FINAL).def \
-	  > $(ENGINE_FIX_CHANGES) || { cat $(ENGINE_FIX_CHANGES); rm $@; exit 1; }
-	cat $(ENGINE_FIX_CHANGES)
+	$$(ENGINE_ENV) $$(call layout,$(ENGINE_SCRIPTS)/$(2).tcl,$(ENGINE_LOGS)/$(1).log)
+endef
 
-ENGINE_BASE_STAGES := $(foreach stage,1_floorplan 2_power 3_scan 4_place 5_clock 6_global_route 7_route 8_eco, \
-  $(ENGINE_BASE_RESULTS)/$(stage).odb)
-$(ENGINE_BASE_STAGES) $(ENGINE_STITCHED) $(ENGINE_CHAINS): $(ENGINE_BASE_DB) ;
+$(eval $(call engine_stage,1_floorplan,floorplan,$(ENGINE_NETLIST) $(ENGINE_FUNC_CONSTRAINTS) $(ENGINE_VIEWS), \
+  ENGINE_SPINE_HEIGHT ENGINE_CHANNEL_WIDTH))
+$(eval $(call engine_stage,2_power,power,$(ENGINE_RESULTS)/1_floorplan.odb $(ENGINE_VIEWS)))
+$(eval $(call engine_stage,3_scan,scan_swap,$(ENGINE_RESULTS)/2_power.odb $(ENGINE_VIEWS)))
+$(eval $(call engine_stage,4_place,place,$(ENGINE_RESULTS)/3_scan.odb $(ENGINE_FUNC_CONSTRAINTS) $(ENGINE_VIEWS)))
+$(eval $(call engine_stage,5_clock,clock,$(ENGINE_RESULTS)/4_place.odb $(ENGINE_SCENES),$(ENGINE_MARGINS)))
+$(eval $(call engine_stage,6_global_route,route,$(ENGINE_RESULTS)/5_clock.odb $(ENGINE_SCENES), \
+  $(ENGINE_MARGINS) ENGINE_OVERFLOW_LIMIT))
+$(eval $(call engine_stage,7_route,detail_route,$(ENGINE_RESULTS)/6_global_route.odb $(ENGINE_SCENES)))
+$(eval $(call engine_stage,8_eco,eco,$(ENGINE_RESULTS)/7_route.odb $(ENGINE_SCENES),$(ENGINE_MARGINS) RECOVERY_FLOOR))
+$(eval $(call engine_stage,9_final,final,$(ENGINE_RESULTS)/8_eco.odb $(ENGINE_SCENES)))
+
+$(ENGINE_STITCHED) $(ENGINE_CHAINS): $(ENGINE_RESULTS)/4_place.odb
 
 # GDS from the final DEF, the kit's drawn cells and the tile's own GDS
 PYTHON_EXE ?= python3
@@ -189,8 +158,8 @@ $(ENGINE_BUILD)/$(ENGINE).gds: $(ENGINE_BUILD)/gds.stamp
 
 # supply feed points of the sign-off file, from the grid's M9 straps
 .PHONY: engine-bumps
-engine-bumps: $(ENGINE_BASE_RESULTS)/2_power.odb $(ENGINE_SCRIPTS)/bumps.py
-	$(PYTHON_EXE) $(ENGINE_SCRIPTS)/bumps.py --def $(ENGINE_BASE_RESULTS)/2_power.def --config signoff/$(ENGINE).toml
+engine-bumps: $(ENGINE_RESULTS)/2_power.odb $(ENGINE_SCRIPTS)/bumps.py
+	$(PYTHON_EXE) $(ENGINE_SCRIPTS)/bumps.py --def $(ENGINE_RESULTS)/2_power.def --config signoff/$(ENGINE).toml
 
 # pictures, drawn by the open tools from each stage's DEF
 ENGINE_PICTURE = QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) \
@@ -209,13 +178,13 @@ ENGINE_PICTURES := $(addprefix $(ENGINE_REPORTS)/,floorplan.png place.png conges
 
 engine-pictures: $(ENGINE_PICTURES)
 
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/floorplan.png,$(ENGINE_BASE_RESULTS)/1_floorplan))
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/place.png,$(ENGINE_BASE_RESULTS)/5_clock))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/floorplan.png,$(ENGINE_RESULTS)/1_floorplan))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/place.png,$(ENGINE_RESULTS)/5_clock))
 
 # congestion over all layers, then the spine's two horizontal signal layers
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion.png,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION=))
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m4.png,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION=M4 PICTURE_SPINE=1))
-$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m6.png,$(ENGINE_BASE_RESULTS)/6_global_route,PICTURE_CONGESTION=M6 PICTURE_SPINE=1))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion.png,$(ENGINE_RESULTS)/6_global_route,PICTURE_CONGESTION=))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m4.png,$(ENGINE_RESULTS)/6_global_route,PICTURE_CONGESTION=M4 PICTURE_SPINE=1))
+$(eval $(call engine_picture,$(ENGINE_REPORTS)/congestion_m6.png,$(ENGINE_RESULTS)/6_global_route,PICTURE_CONGESTION=M6 PICTURE_SPINE=1))
 
 engine-clean:
 	rm -rf $(ENGINE_RESULTS) $(ENGINE_REPORTS) $(ENGINE_LOGS)

@@ -19,7 +19,8 @@ TILE_SETUP_MARGIN := 20
 TILE_HOLD_MARGIN := 10
 $(TILE_BUILD)/%: export SETUP_MARGIN := $(TILE_SETUP_MARGIN)
 $(TILE_BUILD)/%: export HOLD_MARGIN := $(TILE_HOLD_MARGIN)
-TILE_BACKEND_SETTINGS = $(LAYOUT_VERSION) $(THREADS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN)
+$(TILE_BUILD)/%: export SETUP_FLOOR := $(RECOVERY_FLOOR)
+TILE_BACKEND_SETTINGS = $(LAYOUT_VERSION) $(THREADS) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN) $(RECOVERY_FLOOR)
 
 $(TILE_BUILD)/7_cts.stamp: $(TILE_BUILD)/6_place.odb flow/tile/cts.tcl $(TILE_BACKEND_COMMON) $(TILE_SDC_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(TILE_BACKEND_SETTINGS))
@@ -42,7 +43,7 @@ $(TILE_BUILD)/8_1_route.odb: export ANTENNA_REPORT := $(TILE_BUILD)/8_1_route.an
 $(TILE_BUILD)/8_1_route.odb: $(TILE_BUILD)/8_1_route.stamp
 	$(call layout,flow/tile/route.tcl,$(TILE_BUILD)/8_1_route.log)
 
-$(TILE_BUILD)/8_2_eco.stamp: $(TILE_BUILD)/8_1_route.odb flow/tile/eco.tcl $(TILE_BACKEND_COMMON) $(TILE_SDC_FILES) FORCE
+$(TILE_BUILD)/8_2_eco.stamp: $(TILE_BUILD)/8_1_route.odb flow/tile/eco.tcl flow/common/vt_recovery.tcl $(TILE_BACKEND_COMMON) $(TILE_SDC_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(TILE_BACKEND_SETTINGS))
 
 $(TILE_BUILD)/8_2_eco.odb: export IN_DB := $(TILE_BUILD)/8_1_route.odb

@@ -58,12 +58,20 @@ def read_macro_pins(paths):
     macros = {}
     for path in paths:
         macro = pin = None
+        definitions = False
         with open(path) as channel:
             for line in channel:
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                # a property's definition names its object type, MACRO among them
+                if words[0] == "PROPERTYDEFINITIONS":
+                    definitions = True
+                elif words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                    definitions = False
+                elif definitions:
+                    continue
+                elif words[0] == "MACRO":
                     macro = words[1]
                     macros[macro] = {}
                 elif macro and words[0] == "PIN" and pin is None:

@@ -16,32 +16,6 @@ proc spare_mix {scale} {
         tie_high 1 TIEHIx1
 }
 
-# threshold voltage held by most logic cells within the radius, in um
-proc spare_vt {block x y radius} {
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {$radius * $dbu}]
-    set counts [dict create L 0 R 0 SL 0]
-    foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]]} continue
-        set name [[$inst getMaster] getName]
-        if {![$inst isPlaced] || [regexp {^(TAPCELL|FILLER|DECAP|TIE)} $name]} continue
-        if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
-        set box [$inst getBBox]
-        set dx [expr {[$box xMin] + ([$box xMax] - [$box xMin]) / 2.0 - $x}]
-        set dy [expr {[$box yMin] + ([$box yMax] - [$box yMin]) / 2.0 - $y}]
-        if {hypot($dx, $dy) <= $reach} {
-            dict incr counts $vt
-        }
-    }
-    set best R
-    dict for {vt count} $counts {
-        if {$count > [dict get $counts $best]} {
-            set best $vt
-        }
-    }
-    return $best
-}
-
 # one group with its lower-left corner near x y (dbu), its cells side by side in rows of at
 # most the width given, around any fixed cell such as a tap
 proc add_spare_group {block index x y scale width} {
@@ -52,7 +26,10 @@ proc add_spare_group {block index x y scale width} {
     set core [$block getCoreArea]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-    set vt [spare_vt $block $x $y 8]
+    # SLVT, so that a fix costs a late path the least time: one two-input spare with 20 um
+    # of wire on each side takes 32 ps at SS, against 46 ps in LVT and 61 ps in RVT, and this
+    # sets the setup floor that power recovery keeps (doc/plan.rst, Power)
+    set vt SL
     set group [format spare_%02d $index]
     set mix [spare_mix $scale]
     if {$index % 2 == 0} {

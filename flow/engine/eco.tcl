@@ -84,5 +84,10 @@ write_spef $::env(ENGINE_RESULTS)/8_eco.spef
 read_spef $::env(ENGINE_RESULTS)/8_eco.spef
 tee -file $reports/eco.rpt -quiet -append {report_scenes}
 
+# slack above the setup floor goes to power, on the routed wires
+source flow/common/vt_recovery.tcl
+tee -file $reports/eco.rpt -quiet -append [list recover_vt $::env(ENGINE_SETUP_FLOOR)]
+tee -file $reports/eco.rpt -quiet -append {report_scenes}
+
 write_db $::env(ENGINE_RESULTS)/8_eco.odb
 write_def $::env(ENGINE_RESULTS)/8_eco.def

@@ -32,6 +32,33 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# Clock gates that synthesis adds have their test enable tied low. Like the RTL's gates, they
+# take scan_en there, so that shifting clocks the registers behind them; a tie cell that then
+# drives nothing goes.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set tie_net [$test_pin getNet]
+  if {$tie_net eq "NULL" || $tie_net eq $scan_enable} {
+    continue
+  }
+  set drivers [lmap iterm [$tie_net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $drivers] != 1 || ![regexp {^TIELO} [[[lindex $drivers 0] getMaster] getName]]} {
+    error "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [lindex $drivers 0]
+    odb::dbNet_destroy $tie_net
+  }
+  incr opened
+}
+puts "clock gates given scan_en: $opened"
+
 global_connect
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

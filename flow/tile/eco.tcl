@@ -77,5 +77,10 @@ write_spef $env(SPEF_FILE)
 read_spef $env(SPEF_FILE)
 report_scenes
 
+# slack above the setup floor goes to power, on the routed wires
+source flow/common/vt_recovery.tcl
+recover_vt $env(SETUP_FLOOR)
+report_scenes
+
 write_db $env(OUT_DB)
 write_def $env(OUT_DEF)

@@ -4,7 +4,7 @@ read_verilog $env(NETLIST)
 link_design $env(DESIGN)
 source flow/common/timing.tcl
 
-# outline from the area after the scan swap
+# area after the scan swap
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_area 0.0
@@ -18,17 +18,17 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set scan_area [expr {$scan_area / ($dbu * $dbu)}]
 
-# placement and repair grew the scan netlist's area by 3.8% in the first full placement,
-# with timing met, and the trial clock tree adds about 1%; 5% then lands the placed tile
-# at 60% utilization
-set core_area [expr {$scan_area * 1.05 / 0.6}]
+# The outline was frozen with the RTL at 794 sites by 318 rows, from the scan netlist of
+# release 1.0 grown by 5% for placement and the tree and set at 60% utilization. Every
+# later base keeps it, so that the tile stays a drop-in for the engine.
 set site_width 0.054
 set row_height 0.27
-set sites [expr {int(ceil(sqrt($core_area / 2.0) / $site_width))}]
-set rows [expr {int(ceil(2.0 * $sites * $site_width / $row_height))}]
+set sites 794
+set rows 318
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "scan netlist area %.1f um2, core %.3f x %.3f um" $scan_area $core_width $core_height]
+puts [format "scan netlist area %.1f um2, %.1f%% of the frozen core %.3f x %.3f um" \
+    $scan_area [expr {100.0 * $scan_area / ($core_width * $core_height)}] $core_width $core_height]
 
 # a margin of 1.08 um on every side keeps the edge pins clear of the straps' ends
 set margin_x [expr {20 * $site_width}]

@@ -8,8 +8,10 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # the scan enable gets its own tree after placement
+# A target density above the rows' 60% packs each cone of logic tighter, which shortens the
+# data wires that switch every cycle, and leaves the spare room at the core's edges.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density 0.62
+global_placement -timing_driven -density $env(PLACE_DENSITY)
 unset_dont_touch [get_nets scan_en]
 
 set block [ord::get_db_block]

@@ -14,28 +14,26 @@ add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 pdngen
 
-# signal pins on the south edge, which faces the spine, with each bus whole and in order
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set centre [expr {$die_width / 2}]
-
-proc bus_bits {name width} {
-    set bits {}
-    for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
-    return $bits
+# Signal pins on the south edge, which faces the spine, each bus whole and in order. Their
+# places are those of release 1.4, from flow/tile/pins.txt, so that the tile stays a drop-in
+# for the engine's wiring.
+set table [open flow/tile/pins.txt]
+set placed 0
+while {[gets $table line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
 }
-
-set signals {}
+close $table
+set signals 0
 foreach port [[ord::get_db_block] getBTerms] {
-    if {[$port getSigType] eq "SIGNAL" && [$port getName] ne "clk"} { lappend signals [$port getName] }
+    if {[$port getSigType] in {SIGNAL CLOCK}} { incr signals }
 }
-set_io_pin_constraint -region bottom:* -pin_names $signals
-set_io_pin_constraint -region bottom:[expr {$centre - 2}]-[expr {$centre + 2}] -pin_names clk
-foreach {bus width} {op_data 72 wr_data 64 res_data 112} {
-    set_io_pin_constraint -group -order -pin_names [bus_bits $bus $width]
+if {$placed != $signals} {
+    error "flow/tile/pins.txt places $placed pins, and the tile has $signals"
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096 -corner_avoidance 1
 
 write_db $env(OUT_DB)
 write_def $env(OUT_DEF)
