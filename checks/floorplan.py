@@ -176,6 +176,39 @@ def check_settings(paths, most):
     return faults
 
 
+def port_buffers(design, macros):
+    """Distance in um from each signal pin to the one cell on its net, and the pins that have
+    more than one cell or none. Pins of hardened blocks (macros) do not count."""
+    distances, unbuffered = [], []
+    pin_nets = {}
+    for net, terms in design.nets.items():
+        for owner, pin in terms:
+            if owner == "PIN":
+                pin_nets[pin] = net
+    for name, pin in design.pins.items():
+        if pin["supply"] or pin["x"] is None:
+            continue
+        net = pin_nets.get(name)
+        cells = [owner for owner, _ in design.nets.get(net, []) if owner != "PIN"
+                 and design.components.get(owner, {}).get("master") not in macros]
+        if len(cells) != 1:
+            unbuffered.append((name, len(cells)))
+            continue
+        cell = design.components[cells[0]]
+        centre_x = cell["x"] + cell["width"] / 2
+        centre_y = cell["y"] + cell["height"] / 2
+        distances.append((abs(centre_x - pin["x"]) + abs(centre_y - pin["y"]), name, cells[0]))
+    return sorted(distances, reverse=True), unbuffered
+
+
+def report_port_buffers(design, macros, figures):
+    distances, unbuffered = port_buffers(design, macros)
+    if distances:
+        far, name, cell = distances[0]
+        figures["farthest_port_buffer"] = f"{far:.1f} um, {cell} at pin {name}"
+    figures["pins_without_one_buffer"] = len(unbuffered)
+
+
 def check_tile(design, targets, args):
     faults, figures = [], {}
     x0, y0, x1, y1 = design.die
@@ -212,6 +245,7 @@ def check_tile(design, targets, args):
             faults.append(f"chain {chain} holds {length} flops, over {targets['chain_max_flops']}")
     if not chain_faults and sum(lengths.values()) != len(flops):
         faults.append(f"chains hold {sum(lengths.values())} of {len(flops)} scan flops")
+    report_port_buffers(design, [], figures)
     faults += check_settings(args.settings, targets["tile"]["top_layer"])
     return faults, figures
 
@@ -290,6 +324,7 @@ def check_engine(design, targets, args):
                 faults.append(f"{name} has no east partner")
             elif partner["layer"] != pin["layer"] or abs(partner["y"] - pin["y"]) > 0.0005:
                 faults.append(f"{name} and its east partner differ in layer or offset")
+    report_port_buffers(design, ["mac_tile"], figures)
     faults += check_settings(args.settings, spec["top_layer"])
     return faults, figures
 

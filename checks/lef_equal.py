@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Two LEF views of a macro are equal when every statement is, apart from the obstructions
-on the layers that a metal-only change may redraw, which are counted and listed, and from
-the pin statements that the first view may add, which are counted."""
+on the layers that a metal-only change may redraw, which are counted and listed, from the
+pin statements that the first view may add, which are counted, and, for a new base of the
+same macro, from the values of pin statements that its layout restates and from a macro
+property that tells the bases apart. Pins compare by name, order and shapes."""
 import argparse
 import re
 import sys
@@ -25,10 +27,26 @@ def sections(text, path):
                 if layer is None:
                     raise ValueError(f"{path}: an obstruction before any layer")
                 found[f"OBS {layer}"].append(line.strip())
+    order = []
     for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", rest, re.S | re.M):
-        found[f"PIN {pin.group(1)}"] = pin.group(0)
+        # shapes in any order within the pin
+        found[f"PIN {pin.group(1)}"] = sorted(line.strip() for line in pin.group(0).splitlines())
+        order.append(pin.group(1))
+    found["pin order"] = order
     found["header"] = re.sub(r"^\s*PIN\s+(\S+).*?^\s*END\s+\1\s*$", "", rest, flags=re.S | re.M)
     return found
+
+
+def set_property_aside(text, name):
+    """The text without the definition and the statements of one macro property."""
+    if not name:
+        return text, 0
+    lines = text.splitlines(keepends=True)
+    kept = [line for line in lines if not re.match(rf"\s*(MACRO\s+)?{re.escape(name)}\s+STRING\s*;", line)
+            and not re.match(rf"\s*PROPERTY\s+{re.escape(name)}\s", line)]
+    text = "".join(kept)
+    text = re.sub(r"^[ \t]*PROPERTYDEFINITIONS[ \t]*\n[ \t]*END PROPERTYDEFINITIONS[ \t]*\n", "", text, flags=re.M)
+    return text, len(lines) - len(kept)
 
 
 def split_added(path, keywords):
@@ -76,12 +94,17 @@ def main():
     parser.add_argument("--redrawn", nargs="*", default=[], help="layers whose obstructions may differ")
     parser.add_argument("--added", nargs="*", default=[], help="pin statements that the changed view may add")
     parser.add_argument("--exact", action="store_true", help="apart from the added statements, equal byte for byte")
+    parser.add_argument("--revalued", action="store_true",
+                        help="the added statements may also stand in the base, with other values")
+    parser.add_argument("--property", help="a macro property that the views may hold, with its definition")
     arguments = parser.parse_args()
     if arguments.exact and arguments.redrawn:
         parser.error("--exact takes no redrawn layers")
     try:
         changed_text, changed_added, pins = split_added(arguments.changed, arguments.added)
         base_text, base_added, _ = split_added(arguments.base, arguments.added)
+        changed_text, changed_property = set_property_aside(changed_text, arguments.property)
+        base_text, base_property = set_property_aside(base_text, arguments.property)
         changed = {} if arguments.exact else sections(changed_text, arguments.changed)
         base = {} if arguments.exact else sections(base_text, arguments.base)
     except (OSError, ValueError) as error:
@@ -93,7 +116,11 @@ def main():
     for pin in sorted(set(changed_added) | set(base_added)):
         new = changed_added.get(pin, Counter())
         old = base_added.get(pin, Counter())
-        if old - new:
+        if arguments.revalued:
+            kinds = {statement.split()[0] for statement in old} - {statement.split()[0] for statement in new}
+            if kinds:
+                faults.append(f"PIN {pin} lost {', '.join(sorted(kinds))}")
+        elif old - new:
             faults.append(f"PIN {pin} lost {', '.join(sorted(old - new))}")
         if len({statement.split()[0] for statement in new}) != sum(new.values()):
             faults.append(f"PIN {pin} repeats a statement")
@@ -104,7 +131,7 @@ def main():
     for key in sorted(set(changed) | set(base)):
         if changed.get(key) == base.get(key):
             continue
-        if key.startswith("OBS ") and key[4:] in arguments.redrawn:
+        if key.startswith("OBS ") and (key[4:] in arguments.redrawn or "all" in arguments.redrawn):
             new = set(changed.get(key, []))
             old = set(base.get(key, []))
             redrawn.append(f"{key[4:]}: {len(new - old)} of {len(new)} rectangles redrawn")
@@ -123,6 +150,11 @@ def main():
     extra = ", ".join(f"{keyword} added on {added[keyword]} pins" for keyword in arguments.added)
     if arguments.added:
         extra = f"; {extra}, {bare} pins without them, supply pins included"
+    if arguments.revalued:
+        restated = sum(1 for pin in changed_added if changed_added[pin] != base_added.get(pin, Counter()))
+        extra += f"; their values differ on {restated} pins"
+    if arguments.property:
+        extra += f"; property {arguments.property} in {changed_property} lines against {base_property}"
     if arguments.exact:
         print(f"LEF unchanged: {arguments.changed} equals {arguments.base} byte for byte but for the "
               f"added statements, in {pins} pins{extra}")

@@ -4,14 +4,13 @@
 # is not there fails
 SPARE_BUILD = $(CHECKS_BUILD)/spare
 SPARE_TILE_DEF ?= $(TILE_BUILD)/9_final.def
-ENGINE_FINAL ?= $(ENGINE_RESULTS)/10_metal_fix
 SPARE_ENGINE_DEF ?= $(ENGINE_FINAL).def
 SPARE_FAULT_GROUP := 05
 SPARE_CASES := tests/cases/spares
 
-# the engine's spares that the metal-only fix uses, by its list of connections;
-# set it empty for a layout without the fix
-SPARE_ENGINE_USED ?= flow/engine/metal_fix.txt
+# the engine's spares that a metal-only fix uses, by its list of connections; release 2.0
+# is a new base and uses none
+SPARE_ENGINE_USED ?=
 
 spare_lefs = $(addprefix --lef ,$(CELL_LEF_FILES) $(if $(filter engine,$(1)),$(TILE_LEF)))
 spare_used = $(if $(filter engine,$(1)),$(addprefix --used ,$(SPARE_ENGINE_USED)))

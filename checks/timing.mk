@@ -18,7 +18,8 @@ flat_env = export FLAT_NAME=$(1) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_SDC=$(
     FLAT_TOP=$(ENGINE) FLAT_TILE_MODULE=$(TILE) FLAT_TILE_COUNT=$(ENGINE_TILES) \
     FLAT_TOP_NETLIST=$(FLAT_ENGINE_FINAL).v FLAT_TOP_SPEF=$(FLAT_ENGINE_FINAL).rcx.spef \
     FLAT_TILE_NETLIST=$(FLAT_TILE_RESULTS)/9_final.v FLAT_TILE_SPEF=$(FLAT_TILE_RESULTS)/9_final.rcx.spef \
-    FLAT_RESULT=$(FLAT_BUILD)/$(1).result FLAT_PATHS=$(FLAT_BUILD)/$(1).paths
+    FLAT_RESULT=$(FLAT_BUILD)/$(1).result FLAT_PATHS=$(FLAT_BUILD)/$(1).paths \
+    FLAT_SETUP_FLOOR=$(if $(filter func,$(word 1,$(subst _, ,$(1)))),$(SETUP_FLOOR),0)
 
 # $(call flat_run,SCRIPT,NAME,CORNER,SDC[,EXPORTS]) runs one session and shows its figures and
 # verdict; EXPORTS, ending in a semicolon, changes the environment after flat_env
@@ -53,6 +54,9 @@ flat-timing-fault:
 	if ( export FLAT_CHECKS=setup; $(call flat_run,checks/flat/flat_timing.tcl,fault/func_SS,SS,$(FLAT_BUILD)/fault/func.sdc) ); \
 	    then echo "flat timing passed a 900 ps core clock"; exit 1; fi
 	grep -q '^FAIL fault/func_SS: negative slack: setup' $(FLAT_BUILD)/fault/func_SS.log
+	if ( export FLAT_CHECKS=setup; $(call flat_run,checks/flat/flat_timing.tcl,fault/floor_SS,SS,$(FLAT_SDC_func),FLAT_SETUP_FLOOR=900;) ); \
+	    then echo "flat timing passed a setup floor of 900 ps"; exit 1; fi
+	grep -q '^FAIL fault/floor_SS: setup under the floor' $(FLAT_BUILD)/fault/floor_SS.log
 
 # clock arrivals of the flat engine from its clock pin, tiles' flops included, in ps
 CLOCK_INSERTION_LIMIT := 595

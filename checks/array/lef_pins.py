@@ -114,7 +114,10 @@ def parse_macro(path, name):
                 skipping = None
             continue
         if macro is None:
-            if keyword == "DATABASE" and words[1:2] == ["MICRONS"]:
+            # property definitions name object types, MACRO among them
+            if keyword == "PROPERTYDEFINITIONS":
+                skipping = "PROPERTYDEFINITIONS"
+            elif keyword == "DATABASE" and words[1:2] == ["MICRONS"]:
                 units = int(number(words[2], path, line))
             elif keyword == "MACRO" and (name is None or words[1] == name):
                 macro = Macro(words[1], units)

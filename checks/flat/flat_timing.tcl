@@ -25,6 +25,7 @@ file delete -force $::env(FLAT_PATHS).full
 set results [open $::env(FLAT_RESULT) w]
 set paths [open $::env(FLAT_PATHS) w]
 set failed {}
+set under {}
 foreach check $::env(FLAT_CHECKS) {
     set side [dict get {setup max hold min} $check]
     set worst [reported_figure "report_worst_slack -$side -digits 3" {worst slack \S+ (\S+)}]
@@ -51,9 +52,13 @@ foreach check $::env(FLAT_CHECKS) {
         $::env(FLAT_NAME) $check $worst $total $boundary_worst]
     puts "$::env(FLAT_NAME) $check worst path: $worst_from -> $worst_to"
     if {$worst < 0} { lappend failed "$check [format %.1f $worst] ps" }
+    if {$check eq "setup" && $worst < $::env(FLAT_SETUP_FLOOR)} {
+        lappend under "[format %.1f $worst] ps against $::env(FLAT_SETUP_FLOOR) ps"
+    }
 }
 close $results
 close $paths
 
 if {[llength $failed]} { flat_fail "negative slack: [join $failed {, }]" }
+if {[llength $under]} { flat_fail "setup under the floor: [join $under {, }]" }
 puts "PASS $::env(FLAT_NAME)"
