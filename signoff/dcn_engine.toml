@@ -2,6 +2,17 @@ include = "signoff/dcn_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# The power of another test of the bench: -D power_test=NAME (the run's name, such as
+# stalls,seed=3) with -D tile_report naming the tile's run of that test.
+[vars]
+power_test = "workload"
+tile_report = "build/signoff/mac_tile/report.json"
+
+# release 2.0: the engine's power on the workload at 90% of release 1.4's 111.666 mW
+[[goal]]
+figure = "power_mw"
+max = 100.49
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dcn_engine/func.sdc"]
@@ -12,25 +23,12 @@ sdc = ["constraints/dcn_engine/shift.sdc"]
 
 [files]
 synth = "build/dcn_engine/1_synth.v"
-def = "build/dcn_engine/results/10_metal_fix.def"
+def = "build/dcn_engine/results/9_final.def"
 gds = "build/dcn_engine/dcn_engine.gds"
-
-# Releases 1.2 to 1.4 are metal-only changes of release 1.1, whose routed engine the base
-# build rebuilds from the 1.1 commit. The fixes of flow/engine/metal_fix.txt move one pin of a
-# hold buffer for the register-block reset, connect a spare inverter, NOR2 and AO22 that set
-# the ID, six spare BUFx2 cells that drive tiles' scan enables and one that drives
-# chain_hold_out. Their nets are routed on M1 to M3, with vias down to the cells' pins, and
-# the net of a tile pin or an engine pin keeps its wiring on V3 and above, so the masks M1, V1,
-# M2, V2 and M3 change. The layers named here are the ones the fixes must leave as they are,
-# because the check holds every layer that it is given.
-[frozen]
-start = "build/base_1_1/build/dcn_engine/results/9_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "the register-block reset erratum of release 1.1, the tiles' scan enable slew of release 1.2 and the chain_hold_out slew of release 1.3 are fixed in metal with spare cells on the 1.1 base layers, and the ID gives the revision"
 
 [[macro]]
 name = "mac_tile"
+report = "$tile_report"
 lef = "build/mac_tile/mac_tile.antenna.lef"
 gds = "build/mac_tile/mac_tile.gds"
 lib = { slow = "build/mac_tile/mac_tile_ss.lib", typical = "build/mac_tile/mac_tile_tt.lib", fast = "build/mac_tile/mac_tile_ff.lib" }
@@ -61,7 +59,7 @@ reason = "registers are word aligned, so address bits 1:0 are ignored, and data 
 # it, because M9 is thin and a single point would count the bump's own
 # spreading as drop.
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
 # supply feed points, written by flow/engine/bumps.py from the layout; do not edit by hand
 # source: build/dcn_engine/results/2_power.def
 sources.VDD = [["M9", 28.702, 9.85], ["M9", 28.702, 13.85], ["M9", 28.702, 17.85], ["M9", 28.702, 21.85], ["M9", 34.858, 9.85], ["M9", 34.858, 13.85], ["M9", 34.858, 17.85], ["M9", 34.858, 21.85], ["M9", 41.014, 9.85], ["M9", 41.014, 13.85], ["M9", 41.014, 17.85], ["M9", 41.014, 21.85], ["M9", 108.73, 9.85], ["M9", 108.73, 13.85], ["M9", 108.73, 17.85], ["M9", 108.73, 21.85], ["M9", 114.886, 9.85], ["M9", 114.886, 13.85], ["M9", 114.886, 17.85], ["M9", 114.886, 21.85], ["M9", 121.042, 9.85], ["M9", 121.042, 13.85], ["M9", 121.042, 17.85], ["M9", 121.042, 21.85], ["M9", 188.758, 9.85], ["M9", 188.758, 13.85], ["M9", 188.758, 17.85], ["M9", 188.758, 21.85], ["M9", 194.914, 9.85], ["M9", 194.914, 13.85], ["M9", 194.914, 17.85], ["M9", 194.914, 21.85], ["M9", 201.07, 9.85], ["M9", 201.07, 13.85], ["M9", 201.07, 17.85], ["M9", 201.07, 21.85], ["M9", 268.786, 9.85], ["M9", 268.786, 13.85], ["M9", 268.786, 17.85], ["M9", 268.786, 21.85], ["M9", 274.942, 9.85], ["M9", 274.942, 13.85], ["M9", 274.942, 17.85], ["M9", 274.942, 21.85], ["M9", 281.098, 9.85], ["M9", 281.098, 13.85], ["M9", 281.098, 17.85], ["M9", 281.098, 21.85], ["M9", 348.814, 9.85], ["M9", 348.814, 13.85], ["M9", 348.814, 17.85], ["M9", 348.814, 21.85], ["M9", 354.97, 9.85], ["M9", 354.97, 13.85], ["M9", 354.97, 17.85], ["M9", 354.97, 21.85], ["M9", 361.126, 9.85], ["M9", 361.126, 13.85], ["M9", 361.126, 17.85], ["M9", 361.126, 21.85], ["M9", 71.794, 49.85], ["M9", 71.794, 53.85], ["M9", 71.794, 57.85], ["M9", 71.794, 61.85], ["M9", 77.95, 49.85], ["M9", 77.95, 53.85], ["M9", 77.95, 57.85], ["M9", 77.95, 61.85], ["M9", 84.106, 49.85], ["M9", 84.106, 53.85], ["M9", 84.106, 57.85], ["M9", 84.106, 61.85], ["M9", 151.822, 49.85], ["M9", 151.822, 53.85], ["M9", 151.822, 57.85], ["M9", 151.822, 61.85], ["M9", 157.978, 49.85], ["M9", 157.978, 53.85], ["M9", 157.978, 57.85], ["M9", 157.978, 61.85], ["M9", 164.134, 49.85], ["M9", 164.134, 53.85], ["M9", 164.134, 57.85], ["M9", 164.134, 61.85], ["M9", 231.85, 49.85], ["M9", 231.85, 53.85], ["M9", 231.85, 57.85], ["M9", 231.85, 61.85], ["M9", 238.006, 49.85], ["M9", 238.006, 53.85], ["M9", 238.006, 57.85], ["M9", 238.006, 61.85], ["M9", 244.162, 49.85], ["M9", 244.162, 53.85], ["M9", 244.162, 57.85], ["M9", 244.162, 61.85], ["M9", 311.878, 49.85], ["M9", 311.878, 53.85], ["M9", 311.878, 57.85], ["M9", 311.878, 61.85], ["M9", 318.034, 49.85], ["M9", 318.034, 53.85], ["M9", 318.034, 57.85], ["M9", 318.034, 61.85], ["M9", 324.19, 49.85], ["M9", 324.19, 53.85], ["M9", 324.19, 57.85], ["M9", 324.19, 61.85], ["M9", 28.702, 89.85], ["M9", 28.702, 93.85], ["M9", 28.702, 97.85], ["M9", 28.702, 101.85], ["M9", 34.858, 89.85], ["M9", 34.858, 93.85], ["M9", 34.858, 97.85], ["M9", 34.858, 101.85], ["M9", 41.014, 89.85], ["M9", 41.014, 93.85], ["M9", 41.014, 97.85], ["M9", 41.014, 101.85], ["M9", 108.73, 89.85], ["M9", 108.73, 93.85], ["M9", 108.73, 97.85], ["M9", 108.73, 101.85], ["M9", 114.886, 89.85], ["M9", 114.886, 93.85], ["M9", 114.886, 97.85], ["M9", 114.886, 101.85], ["M9", 121.042, 89.85], ["M9", 121.042, 93.85], ["M9", 121.042, 97.85], ["M9", 121.042, 101.85], ["M9", 188.758, 89.85], ["M9", 188.758, 93.85], ["M9", 188.758, 97.85], ["M9", 188.758, 101.85], ["M9", 194.914, 89.85], ["M9", 194.914, 93.85], ["M9", 194.914, 97.85], ["M9", 194.914, 101.85], ["M9", 201.07, 89.85], ["M9", 201.07, 93.85], ["M9", 201.07, 97.85], ["M9", 201.07, 101.85], ["M9", 268.786, 89.85], ["M9", 268.786, 93.85], ["M9", 268.786, 97.85], ["M9", 268.786, 101.85], ["M9", 274.942, 89.85], ["M9", 274.942, 93.85], ["M9", 274.942, 97.85], ["M9", 274.942, 101.85], ["M9", 281.098, 89.85], ["M9", 281.098, 93.85], ["M9", 281.098, 97.85], ["M9", 281.098, 101.85], ["M9", 348.814, 89.85], ["M9", 348.814, 93.85], ["M9", 348.814, 97.85], ["M9", 348.814, 101.85], ["M9", 354.97, 89.85], ["M9", 354.97, 93.85], ["M9", 354.97, 97.85], ["M9", 354.97, 101.85], ["M9", 361.126, 89.85], ["M9", 361.126, 93.85], ["M9", 361.126, 97.85], ["M9", 361.126, 101.85], ["M9", 71.794, 129.85], ["M9", 71.794, 133.85], ["M9", 71.794, 137.85], ["M9", 71.794, 141.85], ["M9", 77.95, 129.85], ["M9", 77.95, 133.85], ["M9", 77.95, 137.85], ["M9", 77.95, 141.85], ["M9", 84.106, 129.85], ["M9", 84.106, 133.85], ["M9", 84.106, 137.85], ["M9", 84.106, 141.85], ["M9", 151.822, 129.85], ["M9", 151.822, 133.85], ["M9", 151.822, 137.85], ["M9", 151.822, 141.85], ["M9", 157.978, 129.85], ["M9", 157.978, 133.85], ["M9", 157.978, 137.85], ["M9", 157.978, 141.85], ["M9", 164.134, 129.85], ["M9", 164.134, 133.85], ["M9", 164.134, 137.85], ["M9", 164.134, 141.85], ["M9", 231.85, 129.85], ["M9", 231.85, 133.85], ["M9", 231.85, 137.85], ["M9", 231.85, 141.85], ["M9", 238.006, 129.85], ["M9", 238.006, 133.85], ["M9", 238.006, 137.85], ["M9", 238.006, 141.85], ["M9", 244.162, 129.85], ["M9", 244.162, 133.85], ["M9", 244.162, 137.85], ["M9", 244.162, 141.85], ["M9", 311.878, 129.85], ["M9", 311.878, 133.85], ["M9", 311.878, 137.85], ["M9", 311.878, 141.85], ["M9", 318.034, 129.85], ["M9", 318.034, 133.85], ["M9", 318.034, 137.85], ["M9", 318.034, 141.85], ["M9", 324.19, 129.85], ["M9", 324.19, 133.85], ["M9", 324.19, 137.85], ["M9", 324.19, 141.85], ["M9", 28.702, 169.85], ["M9", 28.702, 173.85], ["M9", 28.702, 177.85], ["M9", 28.702, 181.85], ["M9", 34.858, 169.85], ["M9", 34.858, 173.85], ["M9", 34.858, 177.85], ["M9", 34.858, 181.85], ["M9", 41.014, 169.85], ["M9", 41.014, 173.85], ["M9", 41.014, 177.85], ["M9", 41.014, 181.85], ["M9", 108.73, 169.85], ["M9", 108.73, 173.85], ["M9", 108.73, 177.85], ["M9", 108.73, 181.85], ["M9", 114.886, 169.85], ["M9", 114.886, 173.85], ["M9", 114.886, 177.85], ["M9", 114.886, 181.85], ["M9", 121.042, 169.85], ["M9", 121.042, 173.85], ["M9", 121.042, 177.85], ["M9", 121.042, 181.85], ["M9", 188.758, 169.85], ["M9", 188.758, 173.85], ["M9", 188.758, 177.85], ["M9", 188.758, 181.85], ["M9", 194.914, 169.85], ["M9", 194.914, 173.85], ["M9", 194.914, 177.85], ["M9", 194.914, 181.85], ["M9", 201.07, 169.85], ["M9", 201.07, 173.85], ["M9", 201.07, 177.85], ["M9", 201.07, 181.85], ["M9", 268.786, 169.85], ["M9", 268.786, 173.85], ["M9", 268.786, 177.85], ["M9", 268.786, 181.85], ["M9", 274.942, 169.85], ["M9", 274.942, 173.85], ["M9", 274.942, 177.85], ["M9", 274.942, 181.85], ["M9", 281.098, 169.85], ["M9", 281.098, 173.85], ["M9", 281.098, 177.85], ["M9", 281.098, 181.85], ["M9", 348.814, 169.85], ["M9", 348.814, 173.85], ["M9", 348.814, 177.85], ["M9", 348.814, 181.85], ["M9", 354.97, 169.85], ["M9", 354.97, 173.85], ["M9", 354.97, 177.85], ["M9", 354.97, 181.85], ["M9", 361.126, 169.85], ["M9", 361.126, 173.85], ["M9", 361.126, 177.85], ["M9", 361.126, 181.85]]

@@ -1,6 +1,16 @@
 include = "signoff/mac_tile.limits.toml"
 design = "designs/mac_tile.json"
 
+# the power of another test of the bench: -D power_test=NAME, the run's name such as
+# stalls,seed=3
+[vars]
+power_test = "workload"
+
+# release 2.0: the tile's power on the workload at 90% of release 1.4's 6.28778 mW
+[[goal]]
+figure = "power_mw"
+max = 5.659
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mac_tile/func.sdc"]
@@ -22,7 +32,7 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
 
 # tile boundary: the engine's spine stages take 60% of the cycle on each side of the tile's pins
 [[timing.port]]
