@@ -83,13 +83,11 @@ scan-shift-engine: scan-shift-engine-inputs
 	$(call check_passes,engine_shift_top,$(ENGINE_SCAN_FILES) $(SCAN_BUILD)/dcn_engine.v,$(SCAN_BUILD)/dcn_engine.log)
 
 # Both the simulation and the trace must fail on an engine whose tile 00 loses its scan enable:
-# the input of the buffer that drives that pin is tied low.
+# that pin is tied low.
 ENGINE_SCAN_FAULT_TRACE := u_tile_00 pin scan_en: tied
-engine_scan_fault_net = $$(sed -n '/ u_tile_00 (/,/);/p' $(1) | sed -n 's/.*\.scan_en(\([^)]*\)).*/\1/p')
 
 scan-shift-engine-fault: scan-shift-engine-inputs
-	net=$(call engine_scan_fault_net,$(SCAN_BUILD)/dcn_engine.v); test -n "$$net" || { echo "no scan_en net at u_tile_00"; exit 1; }; \
-	sed -zE "s/\.A\([^)]*\)(,\s*\.Y\($$net\))/.A(1'b0)\1/" $(SCAN_BUILD)/dcn_engine.v \
+	sed -E "/ u_tile_00 \(/,/\);/ s/\.scan_en\([^)]*\)/.scan_en(1'b0)/" $(SCAN_BUILD)/dcn_engine.v \
 	    > $(SCAN_BUILD)/dcn_engine_cut.v
 	$(call changed,$(SCAN_BUILD)/dcn_engine.v,$(SCAN_BUILD)/dcn_engine_cut.v)
 	$(call check_fails,engine_shift_top,$(ENGINE_SCAN_FILES) $(SCAN_BUILD)/dcn_engine_cut.v, \
