@@ -10,8 +10,9 @@ the revised plan found cases 1 to 6. Checking the plan against the RTL as
 built found cases 7 to 10, and a recount of the hold loop over the RTL's
 registers left it at 29 edges. A reading of release 1.1 against the
 interface specification found case 11, and readings of the sign-off method
-of releases 1.2 and 1.3 found cases 12 to 14. Every fix below is part of the
-specification. Tests are runs of the engine testbench, and runs are steps of
+of releases 1.2 and 1.3 found cases 12 to 14. A review of the plan of release
+2.0, a new base of release 1.4's RTL laid out again for less power, found R17
+to R21. Every fix below is part of the specification. Tests are runs of the engine testbench, and runs are steps of
 the flow.
 
 .. list-table::
@@ -261,3 +262,43 @@ the flow.
      - ``make model-check`` and ``model-check-tile`` in both modes, with
        faults; ``make edge-classes`` in shift mode by class
        (``runs/15_release_1_4.rst``).
+   * - R17
+     - A new base whose RTL changed would read 1.4's ID under the locked
+       testbench, so software could not tell the parts apart.
+     - serious
+     - Release 2.0 keeps ``rtl/`` as at 431956a, so its function, register
+       map and ID (0x44434E04) are 1.4's. REVISION values are shared by both
+       bases, and a later metal fix of either takes the next unused value.
+     - The sign-off command's ``rtl`` and ``equiv`` checks of 2.0's netlists
+       against that RTL; the ``registers`` run reads the ID
+       (``runs/16_release_2_0.rst``).
+   * - R18
+     - The engine's power on a test other than the workload would count
+       each tile at its workload power.
+     - moderate
+     - Each test's engine run names the tile's run of that test as the
+       tile's report, and tile and top are tabulated apart.
+     - ``runs/16_release_2_0.rst``, power on the other tests.
+   * - R19
+     - Power keys (``macro_mw``, a window) or the constraints' loads could
+       meet the goal with no change to the design.
+     - serious
+     - The ``[power]`` tables keep 1.4's keys, and no constraint, load or
+       driver changes. The goals stand in each level's configuration.
+     - ``signoff/*.toml``; ``constraints/`` equal to 431956a.
+   * - R20
+     - Spending setup slack to zero leaves no room for a metal fix with a
+       spare gate.
+     - serious
+     - A setup floor of 32 ps at SS, one SLVT spare driving 20 um of wire,
+       which power recovery keeps with 5 ps to spare, at both levels and
+       flat.
+     - ``checks/floor/spare_floor.py``; ``make flat-timing``, which fails
+       under the floor, with a fault.
+   * - R21
+     - A change of macro, cell or pin name would break the drop-in.
+     - serious
+     - Names, pins, pin shapes and pin order stay as in 1.4, and the views
+       carry the release as a property.
+     - ``make views-unchanged`` against 1.4's views rebuilt from their
+       commit, with a renamed macro among its faults.

@@ -631,9 +631,11 @@ read-only bits are ignored. Every response is OKAY. A byte lane whose
 ID reads 0x44434E04. REVISION is 0x01 in parts of releases 1.0 and 1.1,
 0x02 in release 1.2, which corrects the register-block reset described in the
 integration notes (Errata), 0x03 in release 1.3, which also buffers the scan
-enable of six tiles, and 0x04 from release 1.4, which also buffers
-``chain_hold_out``. Software tells the revisions apart by this field
-alone.
+enable of six tiles, and 0x04 in release 1.4, which also buffers
+``chain_hold_out``, and in release 2.0, a new layout of 1.4's RTL that
+behaves as 1.4 at every port. Software tells the revisions apart by this
+field alone. The values are shared by both bases, 1.1 with its metal fixes
+and 2.0, so a later metal fix of either takes the next unused value.
 
 RO bits are read-only and RW bits read back what was written. A field is
 written only through byte lanes whose ``axi_wstrb`` bit is 1, so HEAD, APPLY

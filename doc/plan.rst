@@ -823,7 +823,14 @@ Every clock gate is an instance of the wrapper ``clock_gate`` (ports ``clk``,
 ``enable``, ``test_enable``, ``gated_clk``) around the ASAP7 cell
 ``ICGx1_ASAP7_75t_L``. ``test_enable`` is ``scan_en`` on every gate. The
 divider's enable also contains ``test_mode``, so it stays open throughout
-test mode. The top has no other gate. A tile has 28 at OC = 4.
+test mode. The top's RTL has no other gate. A tile has 28 at OC = 4.
+
+From release 2.0 synthesis also turns register enables into clock gates
+where the workload shows idle cycles: 40 gates for 3,353 bits in the top,
+among them the collector slots, the weight and coefficient queues and the
+broadcast stages, and one in the tile. The registers at the engine's ports
+keep the free clock. The scan swap gives each such gate ``scan_en`` as its
+test enable, as the RTL's gates have.
 
 .. list-table:: Clock gates in a tile
    :header-rows: 1
@@ -1332,6 +1339,10 @@ and one in the last east gap. The others are where the rows are least full,
 clear of the collector slots of the second west column and of the weight
 pins above the second east column, where the spine's tracks are most used.
 
+The spares are SLVT from release 2.0, so that a fix costs a path the least
+time (Power on the workload, Setup floor); in 1.x they took the threshold
+voltage of most cells around them.
+
 Every input of a group, clock and scan pins included, is tied low by the
 group's TIELOx1, whose net carries no other load. The TIEHIx1 gives a fix a
 constant 1. Every output is open, and the flops are in no scan chain and on no
@@ -1362,7 +1373,9 @@ from that release's commit. The fix's stage connects the pins that
 M2 and M3, and leaves every cell, fill cell and supply wire where it was. Its
 masks are M1, V1, M2, V2 and M3. The tile and the outlines, pins and pin order
 of both levels are those of release 1.1. REVISION, the ID register's low byte,
-counts these changes, so that software can tell the parts apart.
+counts these changes, so that software can tell the parts apart. Its values
+are shared by all bases: release 2.0, a new base of 1.4's RTL, reads 0x04,
+and a later metal fix of either base takes the next unused value.
 
 Release 1.3 is the same kind of change. Written from the extracted tile, the
 tile's timing views give each ``scan_en`` input 21.6 fF, the wire inside the
@@ -1405,6 +1418,9 @@ the RTL change, the ID alone.
    * - 1.4
      - 0x44434E04
      - 1.1 base layers, masks M1 to M3 and V1, V2 changed
+   * - 2.0
+     - 0x44434E04
+     - a new base laid out from 1.4's RTL, outlines, pins and pin order of 1.4
 
 Clock tree
 ==========
@@ -1477,6 +1493,9 @@ Budgets
    * - Utilization
      - 60% in each tile
      - Measured on the placed tile
+   * - Setup slack at SS, both levels and flat
+     - at least 32 ps
+     - Room for a metal fix with one spare gate, derived under Power on the workload
 
 Insertion delay
 ---------------
@@ -1588,3 +1607,174 @@ The engine is delivered with timing models at SS, TT and FF. Their port
 timing and clock latency must agree within 10 ps with timing of the routed
 engine at the same corner, and two abutted engines timed with the models must
 pass setup at SS and hold at FF on the chain.
+
+Power on the workload
+=====================
+
+The sign-off command reports power at TT on the activity of the bench's workload
+test, 1,428.5 ns of batches of eight pixels with the weight reload between them.
+Release 1.4 draws 111.666 mW there, 6.288 mW in each tile and 11.061 mW in the
+top. Release 2.0 is laid out again from the same RTL to draw at most 90% of
+that, 100.49 mW for the engine and 5.659 mW for the tile, with every other
+target of 1.4 held.
+
+Where the power goes
+--------------------
+
+Leakage is 0.3% at TT, so the power is dynamic. In the tile 41% is in its
+registers and 47% in logic. Every register that is clocked on a cycle takes
+about 1.2 uW at 1 GHz on its clock pin alone, so the sequential share follows
+the number of registers that the workload clocks, not their data. In the top
+the share of the registers is 51% and that of the clock tree 20%, because the
+top's 4,180 registers were clocked on every cycle, whether their data moved or
+not. The figures are the sign-off command's on the 1.4 release layouts, summed
+by unit with ``checks/power/units.py``, which gives a cell of logic to the unit
+whose registers it feeds (``runs/16_release_2_0.rst`` has the other tests).
+
+.. list-table:: Release 1.4 on the workload, mW
+   :header-rows: 1
+   :widths: 40 15 45 15
+
+   * - Tile unit
+     - Power
+     - Top unit
+     - Power
+   * - MAC array
+     - 2.139
+     - Clock tree and trunk
+     - 2.207
+   * - Expansion stage
+     - 1.943
+     - Weight loader
+     - 1.607
+   * - Clock tree
+     - 0.718
+     - Collector chains, west and east
+     - 3.075
+   * - Accumulators
+     - 0.313
+     - Beat builder and coefficient unit
+     - 1.310
+   * - Weight store
+     - 0.310
+     - Spine repeaters to the tiles
+     - 1.092
+   * - Framing
+     - 0.274
+     - Operand spine
+     - 0.707
+   * - Input registers
+     - 0.269
+     - Partial-sum output
+     - 0.470
+   * - Result queue
+     - 0.199
+     - Port buffers
+     - 0.401
+   * - Port buffers
+     - 0.122
+     - Register block, control, clocking, hold
+     - 0.193
+   * - Tile
+     - 6.288
+     - Top
+     - 11.061
+
+Setup floor
+-----------
+
+Power recovery spends setup slack, and a metal fix needs some of it, so slack
+is spent only down to a floor that keeps one fix possible on any path. A fix
+puts a spare gate into a path. Every register has a spare group within 20 um,
+so the gate drives at most 20 um of wire and the register's input. The spares
+are SLVT in release 2.0, and at SS the slowest two-input spare (NAND2x1) then
+adds 31.8 ps to the path. In LVT it would add 45.9 ps and in RVT 61.1 ps, more
+than the 42.7 ps that the 1.4 tile had. ``checks/floor/spare_floor.py`` times
+each spare of the group with the platform's wire estimate, and the floor is 32
+ps at SS at both levels and in flat timing. Power recovery keeps 37 ps, for what
+the sign-off extraction reads differently.
+
+Measures
+--------
+
+Each measure was judged on its own at placement or at the clock tree with the
+project's estimate (``make power-estimate-tile`` and ``power-estimate-engine``),
+a gate-level run of the workload on that stage's netlist and the timer's power
+at TT with wires from placement. On the 1.4 tile the estimate reads 6.24 mW on
+the routed layout, against 6.288 mW from the sign-off command, and 6.15 mW at
+the clock tree.
+
+.. list-table:: Measures taken
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Measure
+     - Why it saves power
+     - Gain measured
+   * - Synthesis weighs power, on the workload's activity at RTL
+     - Sizes and structure follow what switches. In the top, enables of
+       registers become clock gates, 40 gates for 3,353 bits, so idle
+       registers stop taking clock power. Registers at the engine's ports
+       keep a free clock.
+     - tile 5.69 to 5.39 mW at placement; top in ``runs/16_release_2_0.rst``
+   * - The tile takes the library's smallest cells
+     - Half-size gates halve the input capacitance that the data switches,
+       and the tile still routes on M2 to M5 and meets its clock
+     - tile 5.67 to 5.00 mW, routed
+   * - Tile clock leaves of BUFx8 and BUFx4 at a 60 ps slew aim
+     - Smaller leaf buffers take less internal power for the same sinks
+     - tile tree 0.77 to 0.61 mW at the tree
+   * - Tile placement density 0.85 in place of 0.62
+     - Each cone of logic is packed tighter, so its data wires are shorter
+     - tile 5.69 to 5.58 mW at the tree
+   * - LVT and SLVT cells back to RVT wherever slack stays above the floor,
+       on the routed wires
+     - RVT has 5% less input capacitance and 5 to 15% less internal power,
+       with the same footprint, so no wire changes
+     - tile 5.68 to 5.65 mW, routed
+
+.. list-table:: Measures tried and left out
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Measure
+     - Why it was left out
+   * - Higher synthesis effort, or four and eight tries
+     - 0.5% less power by synthesis's own estimate, and a later clock
+   * - The router's own power recovery
+     - It changed no cell on the tile
+   * - Tile clock tree of BUFx4 alone, or RVT clock buffers
+     - The tree took 0.02 to 0.03 mW less and the logic as much more, or the
+       tree was later for 0.015 mW
+   * - Setup margin of 10 ps and hold margin of 5 ps in the tile's repair
+     - 0.02 mW each, for setup slack near the floor and hold slack that flat
+       timing reads 4 to 6 ps worse than the tile alone
+   * - Other flop flavors
+     - The flops are RVT already, and LVT and SLVT flops take 3% and 10% more
+       on the clock pin
+
+Candidates for a later RTL
+--------------------------
+
+These need the RTL to change, so release 2.0 leaves them. The gains are for
+the workload, from the 1.4 breakdown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Change
+     - Registers
+     - Expected gain
+   * - Load the tile's operand input registers only on a valid beat, and the
+       write registers only on a write
+     - 142 in each tile, clocked on every cycle
+     - up to 0.1 mW a tile, 1.6 mW an engine
+   * - Load the coefficient registers of the tile's input and S1 stages
+       once a pixel-tap
+     - 72 in each tile, whose data changes every 16 cycles
+     - about 0.08 mW a tile, 1.3 mW an engine
+   * - Give the register block's shadow and read registers an enable per
+       access
+     - 159 in the top
+     - about 0.1 mW

@@ -155,3 +155,12 @@ what was run, what failed and what changed next.
      - 3 (1.1's global route)
      - 0; engine 1.4 748 of 800 windows, all 24 of the fix
      - 2,279 tile, 3,120 engine
+   * - `16_release_2_0 <16_release_2_0.rst>`_
+     - both
+     - new base of 1.4's RTL for power: synthesis on the workload's activity with clock gates, smallest cells and denser placement in the tile, power recovery by threshold voltage down to a 32 ps floor; tile SIGNOFF PASS at 5.034 mW, engine 88.9 mW with 2 DRC markers, judged again
+     - +44.8 tile, +40.6 engine
+     - 0
+     - +6.9 tile, +10.7 engine (FF)
+     - 3
+     - 0 tile; engine 2 markers in 160 of 800 windows, then judged again
+     - 2,215 tile, 3,072 engine
