@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Clears the abstract's obstruction over the tile's pin rows on the pin layer.
+"""Clears the abstract's obstruction over the tile's pins on the pin layer.
 
 The abstract writer merges the pins and the wires that leave them into one obstruction over
 each row of pins, and the engine's router then finds no access to them. Within a row the
 pins stand one track apart, so the only metal of the pin layer there, up to the band's
 height, is the pins and the wires of their own nets. The script proves that on the routed
-DEF, then cuts the row's span out of every obstruction of that layer below the band's top.
+DEF, then cuts each pin's span out of every obstruction of that layer below the band's top.
+The gaps between the pins stay obstructed, so that no wire of the engine runs in them.
 """
 
 import argparse
@@ -40,6 +41,20 @@ def pin_rows(lef, layer, gap):
         else:
             rows.append([x0, x1, [name]])
     return rows
+
+
+def pin_spans(lef, layer):
+    """(x0, x1) of each signal pin's shape on the layer, in um."""
+    spans = []
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", lef, re.S | re.M):
+        body = match.group(2)
+        if "USE SIGNAL" not in body and "USE CLOCK" not in body:
+            continue
+        for port_layer, x0, _, x1, _ in re.findall(
+                r"LAYER (\S+) ;\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;", body):
+            if port_layer == layer:
+                spans.append((float(x0), float(x1)))
+    return spans
 
 
 def band_wires(def_text, layer, top_dbu):
@@ -79,6 +94,7 @@ def main():
         fail(f"{args.def_file} has no units or no nets")
     dbu = int(units.group(1))
     rows = pin_rows(lef, args.layer, 0.1)
+    pins = pin_spans(lef, args.layer)
 
     # every wire of the layer in the band within a row belongs to one of the row's pins
     port_nets = set()
@@ -111,16 +127,16 @@ def main():
         indent = rect.group(1)
         x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
         pieces = [(x0, x1)]
-        for row_x0, row_x1, _ in rows:
+        for pin_x0, pin_x1 in pins:
             pieces = [part for left, right in pieces for part in
-                      ((left, min(right, row_x0)), (max(left, row_x1), right)) if part[1] > part[0]]
+                      ((left, min(right, pin_x0)), (max(left, pin_x1), right)) if part[1] > part[0]]
         for left, right in pieces:
             lines.append(f"{indent}RECT  {left:g} {y0:g} {right:g} {y1:g} ;")
         if y1 > args.band:
             lines.append(f"{indent}RECT  {x0:g} {args.band:g} {x1:g} {y1:g} ;")
         cut += 1
     open(args.out, "w").write(lef[:start] + "\n".join(lines) + lef[end:])
-    print(f"pin band: {len(rows)} rows of pins on {args.layer}, {cut} obstructions cut below {args.band} um")
+    print(f"pin band: {len(pins)} pins in {len(rows)} rows on {args.layer}, {cut} obstructions cut below {args.band} um")
 
 
 if __name__ == "__main__":
