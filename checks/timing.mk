@@ -151,13 +151,11 @@ electrical_check = mkdir -p $(FLAT_BUILD)/$(1); rm -f $(FLAT_BUILD)/$(1)/summary
 flat-electrical:
 	$(call electrical_check,electrical,$(ELECTRICAL_NETLIST))
 
-# the check must fail on tile 00's scan_en with the BUFx2 that drives it swapped for the
-# weakest buffer in a copy of the engine's netlist
-ELECTRICAL_FAULT_DRIVER := spare_07_buffer_1
+# the check must fail on tile 00's scan_en with the cell that drives it swapped for the
+# weakest of its kind in a copy of the engine's netlist
 flat-electrical-fault:
 	mkdir -p $(FLAT_BUILD)/fault
-	sed 's/^ BUFx2_ASAP7_75t_R $(ELECTRICAL_FAULT_DRIVER) / HB1xp67_ASAP7_75t_R $(ELECTRICAL_FAULT_DRIVER) /' \
-	    $(ELECTRICAL_NETLIST) > $(FLAT_BUILD)/fault/electrical.v
+	python3 checks/flat/weaken_driver.py $(ELECTRICAL_NETLIST) $(FLAT_BUILD)/fault/electrical.v u_tile_00 scan_en
 	$(call changed,$(ELECTRICAL_NETLIST),$(FLAT_BUILD)/fault/electrical.v)
 	if ( $(call electrical_check,fault/electrical,$(FLAT_BUILD)/fault/electrical.v) ); \
 	    then echo "the flat electrical check passed a weak driver on u_tile_00/scan_en"; exit 1; fi

@@ -24,8 +24,8 @@ set parts [dict get {
 } $::env(FLAT_TOP)]
 
 set classes [dict get {
-    dcn_engine {{tile internal} {spine broadcast} collector port {register block} {top internal} scan}
-    mac_tile {{operand and weight inputs} {expansion-to-MAC lanes} accumulator {result queue and outputs} scan}
+    dcn_engine {{tile internal} {spine broadcast} collector port {register block} {top internal} {clock gates} scan}
+    mac_tile {{operand and weight inputs} {expansion-to-MAC lanes} accumulator {result queue and outputs} {clock gates} scan}
 } $::env(FLAT_TOP)]
 
 proc is_port {name} { expr {[string first / $name] < 0} }
@@ -46,8 +46,12 @@ proc is_scan {start end} {
         || [regexp {^scan_out\[} $end]}
 }
 
+# enables of the clock gates that synthesis adds, which belong to no unit by name
+proc is_gate_enable {end} { regexp {^clockgate\$_[0-9]+/ENA$} $end }
+
 proc engine_class {start end start_clock end_clock} {
     if {[is_scan $start $end]} { return scan }
+    if {[is_gate_enable $end]} { return "clock gates" }
     if {[is_port $start] || [is_port $end]} { return port }
     set from [part_of $start]
     set to [part_of $end]
@@ -63,6 +67,7 @@ proc engine_class {start end start_clock end_clock} {
 
 proc tile_class {start end start_clock end_clock} {
     if {[is_scan $start $end]} { return scan }
+    if {[is_gate_enable $end]} { return "clock gates" }
     if {[is_port $start]} {
         if {$start eq "res_pop"} { return "result queue and outputs" }
         if {[regexp {^(op_data\[|wr_|rst_n$)} $start]} { return "operand and weight inputs" }
