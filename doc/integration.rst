@@ -446,6 +446,49 @@ wrong value is expected. Release 1.4 drives the pin from a spare BUFx2, made
 in metal only on the base layers of 1.1, and its constraints load the pin
 with the neighbor's 19 fF.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of release 1.4's RTL that draws 20% less power, and it is a
+drop-in for 1.4. Its function, register map and ID (0x44434E04) are 1.4's. Its macro and
+cell names, its pins, their shapes, layers and order, its outline and its timing arcs are
+1.4's too, and only the figures of the arcs differ. The LEF and Liberty views of both levels
+carry the property ``release`` with the value "2.0", which tells the two bases apart in a
+design database. The spare cells are SLVT, and every path keeps at least 32 ps of setup
+slack at SS, so that a metal fix with one spare gate stays possible.
+
+.. list-table:: Power at TT, mW (sign-off command, each test of the testbench)
+   :header-rows: 1
+
+   * - Test
+     - Engine 1.4
+     - Engine 2.0
+     - Tile 2.0
+     - Top 2.0
+   * - workload
+     - 111.666
+     - 89.017
+     - 5.034
+     - 8.468
+   * - follower
+     - 48.010
+     - 36.974
+     - 1.992
+     - 5.100
+   * - short_batches (seed 7)
+     - 32.909
+     - 23.340
+     - 1.216
+     - 3.877
+   * - stalls (seed 3)
+     - 43.093
+     - 31.994
+     - 1.722
+     - 4.437
+
+The engine's figure is the top's and sixteen times the tile's. The NPU's power analysis
+needs no change beyond the new views.
+
 What the NPU guarantees
 =======================
 
@@ -627,6 +670,11 @@ and the NPU's check cannot rely on the engine's side of a pin.
 
 What was not checked
 ====================
+
+* Release 2.0 has not yet been through a release run on a clean checkout, the DRC draws of
+  its engine beyond the sign-off command's own, the edge classes or the abutment check.
+  The hand-off views of 2.0 are built by ``make handoff`` but were not yet compared with
+  1.4's beyond their LEF views.
 
 * The AXI4-Lite address bits 1:0, the reserved write data bits (15:12 and
   31:28) and the constant responses have no arcs in the views.

@@ -250,18 +250,18 @@ The steps up to the smallest cells were measured with an outline that the floorp
 still sized from the netlist's area; the frozen outline was restored before the release
 build, and the figures of 2.0 below are on it.
 
-Release 2.0 at commit a08b867
-=============================
+Release 2.0 as built
+====================
 
-Both levels were built from RTL with ``make engine-gds engine-abstract antenna-views``, then
-judged by the sign-off command with ``--record`` (tile first, since the engine reads its
-report), on six and eight jobs.
+Both levels were built from RTL with ``make engine-gds engine-abstract antenna-views`` on
+the flow of commit 34feb98, then judged by the sign-off command with ``--record`` (tile
+first, since the engine reads its report), on six and eight jobs. The first engine run, on
+the flow of a08b867, failed DRC; the fault and its fix are below.
 
 ::
 
     SIGNOFF PASS mac_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dcn_engine (not signed off): 28 passed; failed: drc
-    fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (128.46, 89.87) in dcn_engine
+    SIGNOFF PASS dcn_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table:: Workload, sign-off command, mW
    :header-rows: 1
@@ -275,32 +275,32 @@ report), on six and eight jobs.
      - 6.288
      - 5.034
      - 11.061
-     - 8.366
+     - 8.468
    * - Clock
      - 0.793
      - 0.719
      - 2.209
-     - 2.079
+     - 2.071
    * - Sequential
      - 2.563
      - 2.448
      - 5.684
-     - 3.818
+     - 3.830
    * - Combinational
      - 2.933
      - 1.868
      - 3.168
-     - 2.469
+     - 2.566
    * - Internal
      - 3.661
      - 2.873
      - 6.822
-     - 4.862
+     - 4.907
    * - Switching
      - 2.610
      - 2.154
      - 4.221
-     - 3.492
+     - 3.549
    * - Leakage
      - 0.016
      - 0.008
@@ -310,40 +310,94 @@ report), on six and eight jobs.
      - 8.98
      - 7.19
      - 15.80
-     - 11.95
+     - 12.10
 
-The engine draws 88.915 mW, the top's 8.366 mW and sixteen tiles at 5.034 mW, against
-111.666 mW in 1.4 (20.4% less); the goals are 100.49 and 5.659 mW. By unit the tile's MAC
+The engine draws 89.017 mW, the top's 8.468 mW and sixteen tiles at 5.034 mW, against
+111.666 mW in 1.4 (20.3% less); the goals are 100.49 and 5.659 mW. By unit the tile's MAC
 array fell from 2.139 to 1.658 mW, its expansion stage from 1.943 to 1.427 mW and its clock
 tree from 0.718 to 0.636 mW; the other units moved by less than 0.05 mW. In the top the
-clock gates of synthesis took the sequential share from 5.684 to 3.818 mW.
+clock gates of synthesis took the sequential share from 5.684 to 3.830 mW.
 
-Timing: tile setup +44.8 ps and hold +6.9 ps (FF), engine +40.6 and +10.7 ps, flat +40.6
-and +11.2 ps, all over the 32 ps floor, against 42.7, 47.9 and 42.7 ps in 1.4. The worst
+.. list-table:: Other tests, mW, tile and top apart
+   :header-rows: 1
+
+   * - Test
+     - Tile 1.4
+     - Tile 2.0
+     - Top 1.4
+     - Top 2.0
+     - Engine 1.4
+     - Engine 2.0
+   * - follower
+     - 2.431
+     - 1.992
+     - 9.116
+     - 5.100
+     - 48.010
+     - 36.974
+   * - short_batches (seed 7)
+     - 1.524
+     - 1.216
+     - 8.520
+     - 3.877
+     - 32.909
+     - 23.340
+   * - stalls (seed 3)
+     - 2.144
+     - 1.722
+     - 8.797
+     - 4.437
+     - 43.093
+     - 31.994
+
+The top gains most where the engine waits, because its registers no longer take the clock
+while their data is idle.
+
+Timing: tile setup +44.8 ps and hold +6.9 ps (FF), engine +43.2 and +20.5 ps, flat +42.7
+and +11.8 ps, all over the 32 ps floor, against 42.7, 47.9 and 42.7 ps in 1.4. The worst
 setup paths: in the tile from the expansion stage's S3 neighbors to the MAC array's S4
-products (1.4: the MAC array's S4 products to its S5 sums in the tile, ``psum_ready`` into the
-partial-sum queue at the top), and in the top from the coefficient unit's second stage to its third, which its
-new clock gate now times. Clock at SS: insertion 359.9 ps, skew 58.6 ps, chain port
-registers within 13.7 ps, every port register within 12.9 ps of its level's mean. IR drop
-0.18% in the tile and 1.06% in the engine. The engine's global route ends 3 tracks over
-the reserve, as 1.4's did, and detailed routing is clean at both levels.
+products (1.4: the MAC array's S4 products to its S5 sums), and in the top from the
+coefficient unit's second stage to its third, whose registers now stand behind a clock gate
+of synthesis (1.4: ``psum_ready`` into the partial-sum queue). The tile timed
+alone at the flat slews of its inputs (``make flat-electrical``) keeps +31.7 ps, 0.3 ps under
+the floor; it is listed as open. Shift setup +6.23 ns. Clock at SS: insertion 364.6 ps, skew
+58.5 ps, chain port registers within 8.0 ps, every port register within 15.6 ps of its
+level's mean. IR drop 0.18% in the tile and 1.01% in the engine. SLVT 3.9% of the tile's
+cells and 3.7% of the engine's. Flat slew worst 256.8 ps against 320 ps.
 
-Three faults were found on the way and fixed in the flow:
+Model checks: the tile's views in both modes at SS, TT and FF within 0.6 ps of STA of the
+routed tile, the engine's within 2.1 ps (``gather_req_x[8]``), each with its faults. The
+views carry the property ``release`` "2.0". ``make views-unchanged`` finds 278 tile pins
+and 870 engine pins, their shapes and order, the outlines and macro names equal to 1.4's,
+and the pin order equal to ``doc/pin_order.rst``.
+
+The engine's global route ends 4 tracks over the reserve, one more than 1.4's 3, at three
+horizontal edges under the second west column; detailed routing is clean at both levels.
+The run before the last change of the tile's abstract ended at 3. The row in
+``signoff/pending`` stays open.
+
+Four faults were found on the way and fixed in the flow:
 
 * The engine's detailed route left 350 to 550 shorts at the pins of the north tiles. The
   abstract writer merges each row of tile pins and the wires that leave them into one
-  obstruction on M5, and the router found no access; with 1.4's tile it had. The tile's
-  abstract now has the obstruction cut away over each pin (``flow/tile/pin_band.py``), once
-  the routed DEF shows that only the pins' own nets have M5 within 0.2 um of the edge. Its
-  first version cut the whole row, and an engine wire then ran between two pins inside the
-  tile's edge: the 2 DRC markers above. The version that cuts the pins alone is being
-  judged again.
+  obstruction on M5, and the router found no access to them; with 1.4's tile it had. The
+  tile's abstract now has the obstruction cut away over each pin (``flow/tile/pin_band.py``),
+  once the routed DEF shows that only the pins' own nets have M5 within 0.2 um of the edge.
+  Its first version cut the whole row, and an engine wire then ran between two pins inside
+  the tile's edge, where sign-off's DRC found 2 markers of M5 spacing (M5.S.2 at 128.46,
+  89.87 um). With the gaps kept obstructed, DRC found none.
 * The tile's outline and pins came from the netlist's area and the pin placer, so a new
   netlist moved them. The floorplan now uses the frozen 794 sites by 318 rows, and the pins
   stand where 1.4's LEF has them (``flow/tile/pins.txt``).
 * Clock gates that synthesis adds had their test enable tied low, so the tile's scan chain 6
   broke in the scan shift check. The scan swap now gives them ``scan_en``.
+* The path classes had no class for the enables of those gates, and the engine's scan and
+  slew faults named the metal fix's spare; both checks follow the new base.
 
-Not run on 2.0 yet: the engine's model check, flat slew and load, the edge and path classes,
-the abutment check, the engine's DRC draws beyond the sign-off's own, the top's power on the
-other tests, the hand-off and the release run on a clean clone.
+CI: ``.ci/run`` on a clean clone of 2eb274f with an empty HOME passed in 10 min 29 s.
+
+Not run on 2.0 yet: the engine's DRC draws beyond the sign-off's own 160 windows, the edge
+classes and the abutment check (``make edge-classes``, ``array-check``), the hand-off, and
+the release run on a clean clone. Still open: every port's buffer at its pin (the floorplan
+check names the farthest, 42.5 um in the tile for ``scan_out[0]``, but does not fail on
+it), and with it the chain inputs' capacitance in the views at 4 fF.

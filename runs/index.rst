@@ -157,10 +157,10 @@ what was run, what failed and what changed next.
      - 2,279 tile, 3,120 engine
    * - `16_release_2_0 <16_release_2_0.rst>`_
      - both
-     - new base of 1.4's RTL for power: synthesis on the workload's activity with clock gates, smallest cells and denser placement in the tile, power recovery by threshold voltage down to a 32 ps floor; tile SIGNOFF PASS at 5.034 mW, engine 88.9 mW with 2 DRC markers, judged again
-     - +44.8 tile, +40.6 engine
+     - new base of 1.4's RTL for power: synthesis on the workload's activity with clock gates, smallest cells and denser placement in the tile, power recovery by threshold voltage down to a 32 ps floor; SIGNOFF PASS at both levels, tile 5.034 mW, engine 89.017 mW
+     - +44.8 tile, +43.2 engine
      - 0
-     - +6.9 tile, +10.7 engine (FF)
-     - 3
-     - 0 tile; engine 2 markers in 160 of 800 windows, then judged again
-     - 2,215 tile, 3,072 engine
+     - +6.9 tile, +20.5 engine (FF)
+     - 4
+     - 0 tile; engine 0 in 160 of 800 windows (2 markers in the run before the pin-band fix)
+     - 2,215 tile, 3,138 engine
