@@ -5,7 +5,9 @@ EDGE_BUILD = $(FLAT_BUILD)/edges
 EDGE_TOP_SPEF ?= $(FLAT_ENGINE_FINAL).rcx.spef
 EDGE_TILE_SPEF ?= $(FLAT_TILE_RESULTS)/9_final.rcx.spef
 EDGE_VIEWS_new ?= $(TILE_BUILD)/$(TILE)
-EDGE_VIEWS_old ?= $(ENGINE_BASE)/build/$(TILE)/$(TILE)
+# the old analysis reads release 1.4's tile views, which the reference build of
+# checks/views.mk makes from commit 431956a
+EDGE_VIEWS_old ?= build/release_1_4/build/$(TILE)/$(TILE)
 EDGE_ANALYSES := old new flat
 EDGE_FAULT = $(EDGE_BUILD)/fault
 EDGE_VIEWS_fault = $(EDGE_FAULT)/$(TILE)
@@ -14,10 +16,9 @@ EDGE_VIEWS_scan_en = $(EDGE_FAULT)/scan_en/$(TILE)
 EDGE_SESSIONS := func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
 EDGE_CAUSES := checks/flat/edge_causes.txt
 
-# The 1.2 views were written in functional mode with scan_en held at 0, so they have no arc
-# on it, and scan_en into tile has no path with them. The session checks that the view
-# indeed has none.
-EDGE_UNARCED_old := scan_en
+# Views that lack an arc name it here, and the session checks that the view indeed has none;
+# the 1.2 views lacked scan_en, and 1.4's lack none.
+EDGE_UNARCED_old :=
 
 edge_lower = $(subst S,s,$(subst F,f,$(1)))
 
