@@ -671,10 +671,9 @@ and the NPU's check cannot rely on the engine's side of a pin.
 What was not checked
 ====================
 
-* Release 2.0 has not yet been through a release run on a clean checkout, the DRC draws of
-  its engine beyond the sign-off command's own, the edge classes or the abutment check.
-  The hand-off views of 2.0 are built by ``make handoff`` but were not yet compared with
-  1.4's beyond their LEF views.
+* Release 2.0 has not yet been through a release run on a clean checkout, nor through DRC
+  draws of its engine beyond the sign-off command's own 160 windows. Its Liberty views were
+  compared with 1.4's only through the model checks and the abutment check.
 
 * The AXI4-Lite address bits 1:0, the reserved write data bits (15:12 and
   31:28) and the constant responses have no arcs in the views.

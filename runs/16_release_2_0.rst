@@ -396,8 +396,19 @@ Four faults were found on the way and fixed in the flow:
 
 CI: ``.ci/run`` on a clean clone of 2eb274f with an empty HOME passed in 10 min 29 s.
 
-Not run on 2.0 yet: the engine's DRC draws beyond the sign-off's own 160 windows, the edge
-classes and the abutment check (``make edge-classes``, ``array-check``), the hand-off, and
-the release run on a clean clone. Still open: every port's buffer at its pin (the floorplan
+Edge classes: hierarchical timing with 2.0's tile views is within 1.1 ps of flat in every
+functional class. In shift, ``scan_en`` into a tile reads 9.9 ps pessimistic in setup and
+6.7 ps optimistic in hold; both come from the view's lumped ``scan_en`` net, whose split is
+recorded in ``checks/flat/edge_causes.txt``, and flat timing has 203.9 ps of hold on that
+path. The "old" column now times 1.4's tile views on 2.0's layout, for comparison only.
+
+Two abutted 2.0 engines on their views: chain setup +212.4 ps at SS and +586.0 ps at FF,
+chain hold +207.7 and +83.5 ps, scan setup +8,935.6 ps and scan hold +336.2 ps at FF (1.4:
++292.9, +610.1, +228.6, +93.2 ps), 0 of 73 pin mismatches and no edge clearance fault.
+``make handoff`` writes 2.0's views of both modes at SS, TT and FF, the antenna LEFs and the
+GDS.
+
+Not run on 2.0 yet: the engine's DRC draws beyond the sign-off's own 160 windows, and the
+release run on a clean clone. Still open: every port's buffer at its pin (the floorplan
 check names the farthest, 42.5 um in the tile for ``scan_out[0]``, but does not fail on
 it), and with it the chain inputs' capacitance in the views at 4 fF.
