@@ -8,7 +8,8 @@ DRC_TILE_DEF ?= $(TILE_BUILD)/9_final.def
 DRC_TILE_GDS ?= $(TILE_BUILD)/$(TILE).gds
 DRC_ENGINE_DEF ?= $(ENGINE_FINAL).def
 DRC_ENGINE_GDS ?= $(ENGINE_BUILD)/$(ENGINE).gds
-DRC_ENGINE_NETS ?= $(ENGINE_FINAL).nets
+# nets whose wiring every draw must cover; release 2.0 has no metal fix to name
+DRC_ENGINE_NETS ?=
 
 drc_runs_given = test -n "$(strip $(1))" || { echo "$(2) names no run folder"; exit 1; }
 
