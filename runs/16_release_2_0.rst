@@ -408,7 +408,27 @@ chain hold +207.7 and +83.5 ps, scan setup +8,935.6 ps and scan hold +336.2 ps a
 ``make handoff`` writes 2.0's views of both modes at SS, TT and FF, the antenna LEFs and the
 GDS.
 
-Not run on 2.0 yet: the engine's DRC draws beyond the sign-off's own 160 windows, and the
-release run on a clean clone. Still open: every port's buffer at its pin (the floorplan
+DRC draws, each ``signoff run ... --only drc --seed N`` with its own ``--out``, counted by
+``make drc-coverage-tile`` and ``drc-coverage-engine``; every run has 0 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draws
+     - Windows checked
+     - By region, or by content
+   * - Tile
+     - sign-off and seeds 2 to 11
+     - 41 of 45
+     -
+   * - Engine
+     - sign-off and seeds 2 to 5
+     - 384 of 800
+     - spine 80 of 80, channel 120 of 252, edge 30 of 84, over the tiles 154 of 384; 128 of
+       the 141 windows with a top-level cell or a chain pin, all 4 with a chain pin
+
+Not run on 2.0 yet: further DRC draws, until every window with a top-level cell and every
+tile window is checked, and the release run on a clean clone. Still open: every port's buffer at its pin (the floorplan
 check names the farthest, 42.5 um in the tile for ``scan_out[0]``, but does not fail on
 it), and with it the chain inputs' capacitance in the views at 4 fF.
