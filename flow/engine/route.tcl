@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 
 set reports $::env(ENGINE_REPORTS)
 tee -variable routing -quiet [list global_route -congestion_iterations 50 \
-  -congestion_report_file $reports/congestion.rpt -verbose]
+  -congestion_report_file $reports/congestion_first.rpt -verbose]
 set report [open $reports/route.rpt w]
 puts $report $routing
 close $report

@@ -145,6 +145,14 @@ while {[llength $loads] > 24} {
 }
 puts "scan enable tree: $level levels"
 
+# The scan inputs' cells, the chains' output buffers and the scan enable's buffer stand at
+# their pins: the scan inputs on delay cells, whose delay the chains' hold wants anyway, and
+# the scan enable on a BUFx4 that drives the roots of its tree. The data ports' cells stay
+# where placement puts them: with them at their pins, the engine's router left some 60
+# violations at pairs of neighbouring tile pins in every column, in three builds.
+source flow/common/pin_buffers.tcl
+pin_buffers $block {clk frame_error op_data* res_* rst_n wr_*} HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L {scan_en BUFx4_ASAP7_75t_L}
+
 source flow/common/supply.tcl
 
 estimate_parasitics -placement
