@@ -112,7 +112,7 @@ $(TILE_BUILD)/4_scan.odb: $(TILE_BUILD)/4_scan.stamp
 # workload's activity, by shorter data wires (runs/16)
 TILE_PLACE_DENSITY := 0.85
 
-$(TILE_BUILD)/5_global_place.stamp: $(TILE_BUILD)/4_scan.odb flow/tile/global_place.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
+$(TILE_BUILD)/5_global_place.stamp: $(TILE_BUILD)/4_scan.odb flow/tile/global_place.tcl flow/common/pin_buffers.tcl $(LAYOUT_COMMON) $(TILE_SDC_FILES) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(THREADS) $(TILE_PLACE_DENSITY))
 
 $(TILE_BUILD)/5_global_place.odb: export IN_DB := $(TILE_BUILD)/4_scan.odb
@@ -219,10 +219,13 @@ FLOORPLAN_TILE = python3 checks/floorplan.py tile $(1) $(addprefix --lef ,$(CELL
 floorplan-check: $(TILE_BUILD)/5_global_place.odb
 	$(call FLOORPLAN_TILE,$(TILE_BUILD)/5_global_place.def)
 
-# the check must fail on a tile whose fourth chain ends on the wrong port
+# the check must fail on a tile whose fourth chain ends on the wrong port, and on one whose
+# port buffer of wr_data[0] stands 50 um from its pin
 floorplan-check-fault: $(TILE_BUILD)/5_global_place.odb
 	sed 's/scan_out\[3\]/scan_out[9]/g' $(TILE_BUILD)/5_global_place.def > $(TILE_BUILD)/broken_chain.def
 	if $(call FLOORPLAN_TILE,$(TILE_BUILD)/broken_chain.def); then echo "floorplan check passed a broken chain"; exit 1; fi
+	python3 checks/floor/move_port_buffer.py $(TILE_BUILD)/5_global_place.def $(TILE_BUILD)/moved_buffer.def 'wr_data[0]'
+	if $(call FLOORPLAN_TILE,$(TILE_BUILD)/moved_buffer.def); then echo "floorplan check passed a moved port buffer"; exit 1; fi
 
 # the engine's placed floorplan
 .PHONY: floorplan-check-engine
@@ -230,12 +233,42 @@ floorplan-check-engine: $(ENGINE_RESULTS)/4_place.odb
 	python3 checks/floorplan.py engine $(ENGINE_RESULTS)/4_place.def --lef $(TILE_LEF) \
 	    $(addprefix --lef ,$(CELL_LEF_FILES)) --settings flow/engine/settings.tcl
 
+# the port buffers on the routed layouts of both levels against their distance limits, the
+# tile's data ports reported as open; the fault moves the buffer of the engine's chain_hold_in
+# 100 um from its pin
+.PHONY: port-buffers port-buffers-fault
+PORT_BUFFERS = python3 checks/floorplan.py $(1) $(2) --ports-only $(addprefix --lef ,$(3) $(CELL_LEF_FILES))
+port-buffers: $(TILE_BUILD)/9_final.odb $(ENGINE_FINAL).odb
+	$(call PORT_BUFFERS,tile,$(TILE_BUILD)/9_final.def)
+	$(call PORT_BUFFERS,engine,$(ENGINE_FINAL).def,$(TILE_LEF))
+
+port-buffers-fault: $(ENGINE_FINAL).odb
+	mkdir -p $(CHECKS_BUILD)/floor
+	python3 checks/floor/move_port_buffer.py $(ENGINE_FINAL).def $(CHECKS_BUILD)/floor/moved_buffer.def chain_hold_in --um 100
+	if $(call PORT_BUFFERS,engine,$(CHECKS_BUILD)/floor/moved_buffer.def,$(TILE_LEF)); then \
+	    echo "port buffer check passed a moved buffer"; exit 1; fi
+
+# the chain inputs' capacitance in every engine view at most the load that the constraints put
+# on each chain output; the fault raises chain_hold_in's in a copy of the slow view
+.PHONY: pin-caps pin-caps-fault
+CHAIN_LOAD := $(shell sed -n 's/^set chain_load \([0-9.]*\).*/\1/p' constraints/$(ENGINE)/func.sdc)
+PIN_CAPS = python3 checks/model/pin_caps.py $(1) --pins 'chain_in_data\[\d+\]|chain_hold_in' \
+    --limit $(or $(CHAIN_LOAD),$(error no chain_load in the engine's constraints))
+pin-caps: $(ENGINE_ABSTRACT_LIBS) $(ENGINE_SHIFT_LIBS)
+	$(call PIN_CAPS,$^)
+
+pin-caps-fault: $(ENGINE_BUILD)/$(ENGINE)_ss.lib
+	mkdir -p $(CHECKS_BUILD)/pin_caps
+	sed -E '/pin\("chain_hold_in"\)/,/capacitance/ s/^( *capacitance : )[0-9.]+/\18.3/' $< > $(CHECKS_BUILD)/pin_caps/fault.lib
+	$(call changed,$<,$(CHECKS_BUILD)/pin_caps/fault.lib)
+	if $(call PIN_CAPS,$(CHECKS_BUILD)/pin_caps/fault.lib); then echo "pin capacitance check passed 8.3 fF"; exit 1; fi
+
 # every level from RTL to GDS and its views, the sign-off command at each level, then the
 # project's own checks and the hand-off folder; every step runs, and the target fails at the
 # end if any of them failed; SIGNOFF_ARGS adds options, such as --record
 .PHONY: signoff
 SIGNOFF_STEPS := tile-gds tile-abstract engine-synth engine-gds engine-abstract antenna-views
-SIGNOFF_CHECKS := floorplan-check floorplan-check-engine scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
+SIGNOFF_CHECKS := floorplan-check floorplan-check-engine port-buffers port-buffers-fault pin-caps pin-caps-fault scan-shift-tile scan-shift-engine reset-x vt-share vt-share-engine-fault \
     flat-timing clock-targets path-classes edge-classes edge-classes-fault model-check model-check-fault model-check-tile \
     model-check-tile-fault model-check-shift-fault model-check-tile-shift-fault model-check-tile-clock-fault \
     flat-electrical flat-electrical-fault scan-shift-engine-fault array-check array-check-fault views-unchanged views-unchanged-fault \

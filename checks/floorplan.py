@@ -79,7 +79,9 @@ class Design:
             layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", block)
             special = "+ SPECIAL" in block or "USE POWER" in block or "USE GROUND" in block
+            direction = re.search(r"\+ DIRECTION (\S+)", block)
             self.pins[name] = {
+                "direction": direction[1] if direction else None,
                 "layer": layer[1] if layer else None,
                 "x": int(place[1]) / self.dbu if place else None,
                 "y": int(place[2]) / self.dbu if place else None,
@@ -176,37 +178,78 @@ def check_settings(paths, most):
     return faults
 
 
-def port_buffers(design, macros):
-    """Distance in um from each signal pin to the one cell on its net, and the pins that have
-    more than one cell or none. Pins of hardened blocks (macros) do not count."""
-    distances, unbuffered = [], []
+def port_buffers(design, macros, clock_ports, cell_pattern):
+    """Distance in um from each signal pin but the clock's to the one cell on its net, with the
+    cell's name; the inputs that nothing reads; and the pins whose net holds more than one
+    cell, or one that is no buffer or tie cell. Pins of hardened blocks (macros) do not count."""
+    distances, unread, faults = [], [], []
     pin_nets = {}
     for net, terms in design.nets.items():
         for owner, pin in terms:
             if owner == "PIN":
                 pin_nets[pin] = net
     for name, pin in design.pins.items():
-        if pin["supply"] or pin["x"] is None:
+        if pin["supply"] or name in clock_ports:
+            continue
+        if pin["x"] is None:
+            faults.append(f"pin {name} is not placed")
             continue
         net = pin_nets.get(name)
         cells = [owner for owner, _ in design.nets.get(net, []) if owner != "PIN"
                  and design.components.get(owner, {}).get("master") not in macros]
+        if not cells and pin["direction"] == "INPUT":
+            unread.append(name)
+            continue
         if len(cells) != 1:
-            unbuffered.append((name, len(cells)))
+            faults.append(f"pin {name} meets {len(cells)} cells, not one buffer")
             continue
         cell = design.components[cells[0]]
+        if not re.match(cell_pattern, cell["master"]):
+            faults.append(f"pin {name} meets {cells[0]}, a {cell['master']}, not a buffer")
+            continue
         centre_x = cell["x"] + cell["width"] / 2
         centre_y = cell["y"] + cell["height"] / 2
         distances.append((abs(centre_x - pin["x"]) + abs(centre_y - pin["y"]), name, cells[0]))
-    return sorted(distances, reverse=True), unbuffered
+    return sorted(distances, reverse=True), unread, faults
 
 
-def report_port_buffers(design, macros, figures):
-    distances, unbuffered = port_buffers(design, macros)
-    if distances:
-        far, name, cell = distances[0]
-        figures["farthest_port_buffer"] = f"{far:.1f} um, {cell} at pin {name}"
-    figures["pins_without_one_buffer"] = len(unbuffered)
+def check_port_buffers(design, macros, level, targets, figures):
+    """The farthest port buffer from its pin, held to the level's limit."""
+    spec = targets[level]
+    distances, unread, faults = port_buffers(design, macros, targets["clock_ports"], targets["port_cell_pattern"])
+    if not distances:
+        return faults + ["no port buffer found"]
+    far, name, cell = distances[0]
+    figures["farthest_port_buffer"] = f"{far:.1f} um, {cell} at pin {name}"
+    figures["port_buffers"] = len(distances)
+    figures["unread_inputs"] = len(unread)
+    limit = spec["port_buffer_max_um"]
+    # ports whose buffers are not yet at their pins: held to the bound that they keep now, and
+    # reported as open on every run
+    opened = spec.get("port_buffer_open")
+    held = distances
+    if opened:
+        pattern = re.compile(opened["pattern"])
+        open_ports = [entry for entry in distances if pattern.match(entry[1])]
+        held = [entry for entry in distances if not pattern.match(entry[1])]
+        if not open_ports:
+            faults.append(f"no port matches the open pattern {opened['pattern']}")
+        else:
+            open_far, open_name, open_cell = open_ports[0]
+            over = [entry for entry in open_ports if entry[0] > opened["max_um"]]
+            if over:
+                faults.append(f"{len(over)} port buffers of the open ports farther than {opened['max_um']} um, "
+                              f"the farthest {open_cell} at {open_far:.1f} um from {open_name}")
+            beyond = sum(1 for entry in open_ports if entry[0] > limit)
+            figures["open_port_buffers"] = (f"{beyond} of {len(open_ports)} beyond {limit} um, the farthest "
+                                            f"{open_far:.1f} um at {open_name}: open, {opened['reason']}")
+    over = [entry for entry in held if entry[0] > limit]
+    if over:
+        faults.append(f"{len(over)} port buffers farther than {limit} um from their pins, "
+                      f"the farthest {over[0][2]} at {over[0][0]:.1f} um from {over[0][1]}")
+    if held:
+        figures["farthest_held_port_buffer"] = f"{held[0][0]:.1f} um, {held[0][2]} at pin {held[0][1]}"
+    return faults
 
 
 def check_tile(design, targets, args):
@@ -245,7 +288,7 @@ def check_tile(design, targets, args):
             faults.append(f"chain {chain} holds {length} flops, over {targets['chain_max_flops']}")
     if not chain_faults and sum(lengths.values()) != len(flops):
         faults.append(f"chains hold {sum(lengths.values())} of {len(flops)} scan flops")
-    report_port_buffers(design, [], figures)
+    faults += check_port_buffers(design, [], "tile", targets, figures)
     faults += check_settings(args.settings, targets["tile"]["top_layer"])
     return faults, figures
 
@@ -324,7 +367,7 @@ def check_engine(design, targets, args):
                 faults.append(f"{name} has no east partner")
             elif partner["layer"] != pin["layer"] or abs(partner["y"] - pin["y"]) > 0.0005:
                 faults.append(f"{name} and its east partner differ in layer or offset")
-    report_port_buffers(design, ["mac_tile"], figures)
+    faults += check_port_buffers(design, [spec["tile_master"]], "engine", targets, figures)
     faults += check_settings(args.settings, spec["top_layer"])
     return faults, figures
 
@@ -335,11 +378,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", action="append", default=[])
+    parser.add_argument("--ports-only", action="store_true",
+                        help="hold only the port buffers to their pins, as on a routed layout")
     args = parser.parse_args()
     targets = tomllib.loads(TARGETS.read_text())
     try:
         design = Design(args.def_file, read_lef_sizes(args.lef))
-        faults, figures = (check_tile if args.level == "tile" else check_engine)(design, targets, args)
+        if args.ports_only:
+            figures = {}
+            macros = [] if args.level == "tile" else [targets["engine"]["tile_master"]]
+            faults = check_port_buffers(design, macros, args.level, targets, figures)
+        else:
+            faults, figures = (check_tile if args.level == "tile" else check_engine)(design, targets, args)
     except (OSError, ValueError, KeyError) as error:
         print(f"FLOORPLAN FAIL: cannot check: {error}")
         return 1
