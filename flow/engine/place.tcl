@@ -403,15 +403,18 @@ set_dont_use $port_buffer
 # Each port's buffer stands on the free site nearest its pin, before placement, so that the
 # logic is placed around it: in the spine's end rows for the chain ports, and in the channels
 # and edge columns for the north and south ones, since the tiles lie under those pins. The
-# outputs' buffers are BUFx4, for the neighbour's wire and chain_hold_out's 19 fF. Rows
+# buffers are BUFx4: the outputs' for the neighbour's wire and chain_hold_out's 19 fF, the
+# inputs' for the wire of up to 100 um to the spine, on which BUFx2 left the reset's path 31
+# ps at SS in flat timing, under the 32 ps floor (BUFx4 keeps 41.9). Rows
 # more than 9 um from the pin's edge are not used: the first M8 straps lie beyond, and their
 # via stacks close M6 over the tiles, so that buffers stacked up to there in the narrow west
 # column had the wires from the pins beside it overflow the one track left. The scan ports
 # and the scan enable follow once their chains and tree are built.
 source flow/common/pin_buffers.tcl
+set input_buffer BUFx4_ASAP7_75t_L
 set output_buffer BUFx4_ASAP7_75t_L
 set pin_depth 9.0
-pin_buffers $block {clk scan_en scan_in* scan_out*} $port_buffer $output_buffer {} $pin_depth
+pin_buffers $block {clk scan_en scan_in* scan_out*} $input_buffer $output_buffer {} $pin_depth
 
 # no timing weights: their trial repairs buffered the spine's buses in
 # place, and the buffers crowded the spine's tracks; the scan enable gets its
@@ -488,7 +491,7 @@ foreach port [all_inputs -no_clocks] {
 puts "input port buffers: [llength $held_buffers] put in by hand"
 
 # the scan ports' buffers and the held ones at their pins
-pin_buffers $block {clk} $port_buffer $output_buffer {} $pin_depth
+pin_buffers $block {clk} $input_buffer $output_buffer {} $pin_depth
 
 
 estimate_parasitics -placement
