@@ -59,8 +59,8 @@ edge-classes:
 
 # The check must fail on a tile view at SS without its setup arcs, on one without the setup
 # arcs of scan_en alone, on a missing view, on port delays counted from a register away from
-# the top's mean, on an empty folder of results, and on a recorded cause whose split is not
-# the one measured.
+# the top's mean, on an empty folder of results, and on a cause recorded for a class that the
+# run finds within the limit.
 edge-classes-fault:
 	mkdir -p $(EDGE_FAULT)/scan_en
 	awk '/^ *timing\(\) *\{/ { group = $$0 "\n"; depth = 1; next } \
@@ -94,10 +94,10 @@ edge-classes-fault:
 	mkdir -p $(EDGE_FAULT)/empty
 	if tclsh checks/flat/edge_summary.tcl $(EDGE_FAULT)/empty "$(EDGE_SESSIONS)" $(EDGE_CAUSES); \
 	    then echo "the summary passed an empty folder"; exit 1; fi
-	awk '!/^#/ { for (field = 1; field <= NF; field++) if ($$field ~ /^[-+]?[0-9.]+$$/) { \
-	    $$field = sprintf("%+.1f", $$field + 1); break } } { print }' $(EDGE_CAUSES) > $(EDGE_FAULT)/causes.txt
-	$(call changed,$(EDGE_CAUSES),$(EDGE_FAULT)/causes.txt)
+	{ cat $(EDGE_CAUSES); echo '{scan_en into tile} shift setup -9.9 -0.5 -9.8 +0.4 +4.4 {a cause for a class that this run finds within the limit}'; } \
+	    > $(EDGE_FAULT)/causes.txt
 	if tclsh checks/flat/edge_summary.tcl $(EDGE_BUILD) "$(EDGE_SESSIONS)" $(EDGE_FAULT)/causes.txt \
-	    > $(EDGE_FAULT)/causes.log 2>&1; then echo "the summary passed a cause recorded with another gap"; exit 1; fi
-	grep -q '^FAIL edge summary: .*: the cause in $(EDGE_FAULT)/causes.txt is recorded for gap' $(EDGE_FAULT)/causes.log
+	    > $(EDGE_FAULT)/causes.log 2>&1; then echo "the summary passed a cause for a class within the limit"; exit 1; fi
+	grep -q '^FAIL edge summary: scan_en into tile, shift setup: a cause is recorded in $(EDGE_FAULT)/causes.txt, but the class is not more than' \
+	    $(EDGE_FAULT)/causes.log
 	echo "PASS edge classes fault"
