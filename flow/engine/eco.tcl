@@ -26,6 +26,22 @@ proc cell_states {block} {
 # resized cells move in legalization
 set before [cell_states $block]
 global_route -start_incremental
+
+# The tiles' result pop fans out inside each tile to the entry gates of its result queue,
+# whose paths keep the least setup slack of the tile's inputs. The spine's net of each tile
+# column also loads the collector, and gave the tile pins up to 168 ps of slew, at which the
+# tile alone kept 19 ps, under the floor. Each column's pair of pins gets a buffer of its own.
+set tile_pops {}
+foreach pin [get_pins u_tile_*/res_pop] {
+  dict lappend tile_pops [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $tile_pops {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name tile_pop_buffer_$index \
+    -net_name tile_pop_net_$index
+  incr index
+}
+puts "tile result pop: $index buffers"
 repair_design
 repair_timing -setup -setup_margin $::env(ENGINE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ENGINE_HOLD_MARGIN)
