@@ -69,3 +69,8 @@ views-unchanged-fault: $(VIEWS_LEFS)
 	awk '/^ *ANTENNA/ && !done {done = 1; next} {print}' $(TILE_ANTENNA_LEF) > $(VIEWS_BUILD)/lost_antenna.lef
 	$(call changed,$(TILE_ANTENNA_LEF),$(VIEWS_BUILD)/lost_antenna.lef)
 	$(call views_fails,python3 checks/lef_equal.py $(VIEWS_BUILD)/lost_antenna.lef $(TILE_ANTENNA_LEF) --exact --added $(VIEWS_ADDED),$(VIEWS_BUILD)/antenna_fault.log,$(VIEWS_BUILD)/lost_antenna.lef)
+
+# the edge classes' old analysis reads release 1.4's tile views from the same reference build,
+# which a clean checkout makes only here
+$(EDGE_VIEWS_old)_ss.lib $(EDGE_VIEWS_old)_ff.lib: $(ENGINE_REFERENCE_LEF) ;
+edge-classes edge-classes-fault: $(EDGE_VIEWS_old)_ss.lib $(EDGE_VIEWS_old)_ff.lib
