@@ -457,6 +457,14 @@ carry the property ``release`` with the value "2.0", which tells the two bases a
 design database. The spare cells are SLVT, and every path keeps at least 32 ps of setup
 slack at SS, so that a metal fix with one spare gate stays possible.
 
+Every engine port but ``clk`` meets one buffer at its pin: BUFx4 on the free rows nearest
+the pin, within 54 um of it where the pin lies over a tile, at the spine's ends for the
+chain ports. What an NPU wire sees at a pin is therefore that buffer's input, about 1 fF,
+or its drive. The chain inputs are at most 0.98 fF in the views against the 4 fF that the
+neighbour's outputs are loaded with; ``chain_hold_in`` was 8.3 fF in 1.x, whose buffer sat
+105 um from the pin. The engine's timing at the chain and the abutment check of two 2.0
+engines are in ``runs/16_release_2_0.rst``.
+
 .. list-table:: Power at TT, mW (sign-off command, each test of the testbench)
    :header-rows: 1
 
@@ -467,24 +475,24 @@ slack at SS, so that a metal fix with one spare gate stays possible.
      - Top 2.0
    * - workload
      - 111.666
-     - 89.017
-     - 5.034
-     - 8.468
+     - 88.640
+     - 4.995
+     - 8.719
    * - follower
      - 48.010
-     - 36.974
-     - 1.992
-     - 5.100
+     - 36.735
+     - 1.962
+     - 5.344
    * - short_batches (seed 7)
      - 32.909
-     - 23.340
-     - 1.216
-     - 3.877
+     - 23.099
+     - 1.187
+     - 4.112
    * - stalls (seed 3)
      - 43.093
-     - 31.994
-     - 1.722
-     - 4.437
+     - 31.776
+     - 1.692
+     - 4.705
 
 The engine's figure is the top's and sixteen times the tile's. The NPU's power analysis
 needs no change beyond the new views.
@@ -671,9 +679,13 @@ and the NPU's check cannot rely on the engine's side of a pin.
 What was not checked
 ====================
 
-* Release 2.0 has not yet been through a release run on a clean checkout, nor through DRC
-  draws of its engine beyond the sign-off command's own 160 windows. Its Liberty views were
-  compared with 1.4's only through the model checks and the abutment check.
+* DRC draws of release 2.0 cover 41 of the tile's 45 windows and 448 of the engine's 800,
+  131 of the 138 with a top-level cell or a chain pin (``runs/16_release_2_0.rst`` lists the
+  rest). Its Liberty views were compared with 1.4's only through the model checks and the
+  abutment check.
+* In the tile, the data ports' cells stand where placement puts them, up to 29.1 um from
+  their pins; the scan ports' stand at their pins. The tile's views hold that wire, and the
+  engine's flat check times each tile input at its slew in the engine.
 
 * The AXI4-Lite address bits 1:0, the reserved write data bits (15:12 and
   31:28) and the constant responses have no arcs in the views.
@@ -685,9 +697,10 @@ What was not checked
   lies inside the 1,000 ps period.
 * The concatenated scan path between engines was timed with an assumed NPU
   wire (a BUFx4 at the west pin and every 150 um), not with the NPU's own.
-* The engine's hierarchical shift analysis reads ``scan_en`` into tile 14
-  9.6 ps later than flat timing does, because the tile's view holds that pin's
-  wire inside the tile as one capacitance.
+* In 1.x the engine's hierarchical shift analysis read ``scan_en`` into a tile
+  up to 9.9 ps later than flat timing did, because the tile's view held that
+  pin's wire inside the tile as one capacitance. In 2.0 the tile buffers
+  ``scan_en`` at its pin, and the two agree within 0.2 ps.
 * The LEF view has no SYMMETRY statement, and the engine was placed and
   checked R0 only.
 * Rows of more than two engines were not timed. The check times one pair,

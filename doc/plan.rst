@@ -1694,6 +1694,13 @@ each spare of the group with the platform's wire estimate, and the floor is 32
 ps at SS at both levels and in flat timing. Power recovery keeps 37 ps, for what
 the sign-off extraction reads differently.
 
+The floor holds for the tile alone at the slews that its inputs have in the
+flat engine too (``make flat-electrical``). The spine's nets of ``res_pop`` also
+load the collector, and gave the tile pins up to 168 ps of slew, at which the
+tile kept 19 ps on the paths from ``res_pop`` to its result queue's entry gates.
+The engine's ECO stage gives each of those nets' tile pins a BUFx4 of their own,
+which brings the slew to 40 ps and the tile's slack to 38 ps.
+
 Measures
 --------
 
@@ -1778,3 +1785,51 @@ the workload, from the 1.4 breakdown.
        access
      - 159 in the top
      - about 0.1 mW
+
+Port buffers at their pins
+==========================
+
+Release 2.0 puts the port's buffer at its pin, so that what the NPU sees at a
+pin is one small input or one known driver, whatever placement and the repairs
+do inside. In 1.x the placer put each port buffer near the logic that it served,
+and the pin's wire ran to it: the engine's ``chain_hold_in`` buffer sat 105 um
+from its pin, which gave the pin 8.3 fF in the views against the 4 fF that the
+constraints load each chain output with, and the engine's scan outputs' buffers
+stood up to 237 um away.
+
+``flow/common/pin_buffers.tcl`` gives a port one buffer (or delay cell) on its
+net and places it on the free site nearest its pin, before global placement,
+FIRM and kept from the repairs, with the pin's net kept from them too.
+
+* Engine: every port but the clock. The chain ports' buffers stand in the
+  spine's end rows. The north and south pins lie over the tiles, which have no
+  rows for the top, so their buffers take the channels and the edge columns, in
+  rows within 9 um of the edge: beyond lie the first M8 straps, whose via stacks
+  close M6 over the tiles, and buffers stacked up to there in the narrow west
+  column made the wires from the pins beside it overflow the one track left.
+  The 290 pins over and beside the west tile column fill those rows, and the
+  farthest buffer is 53 um from its pin. The buffers are BUFx4: the outputs'
+  for the neighbour's wire and ``chain_hold_out``'s 19 fF, the inputs' for the
+  wire of up to 100 um to the spine. With BUFx2 there, the reset's path kept
+  31.0 ps at SS in flat timing, under the floor; with BUFx4 flat timing keeps
+  over 40 ps. An input's capacitance stays about 1 fF.
+* Tile: the scan inputs (on delay cells, whose delay the chains' hold wants
+  anyway), the chains' output buffers and the scan enable, whose BUFx4 drives
+  the roots of its tree, all within 2 um of their pins. The data ports are open:
+  with their cells at the pins as well, the engine's router left 58 to 62
+  violations in three builds, each at one pair of neighbouring tile pins in
+  every column and both rows (``wr_data[7]`` to ``[9]`` twice,
+  ``res_data[66]`` and ``[67]`` once), where both pins were reached from M6
+  inside the tile's pin band and their end-of-line rules met. A second call of
+  the router from its wires, a rip-up of the nets around the markers, new
+  global routes for the named nets, and obstructions over the band on M3 and M4
+  (or M6) did not clear them. Their cells stay where placement puts them, up to
+  29 um from the pins.
+
+The floorplan check (``checks/floorplan.py``) fails where a pin's net meets
+anything but one buffer, delay or tie cell, or where that cell stands farther
+from its pin than 3 um in the tile or 55 um in the engine; the tile's data ports
+are reported as open on every run and held to 30 um until then. ``make
+port-buffers`` runs it on both routed layouts, and its fault moves
+``chain_hold_in``'s buffer 100 um. ``make pin-caps`` holds the chain inputs'
+capacitance in all six engine views to the constraints' chain load, 4 fF.

@@ -253,10 +253,13 @@ build, and the figures of 2.0 below are on it.
 Release 2.0 as built
 ====================
 
-Both levels were built from RTL with ``make engine-gds engine-abstract antenna-views`` on
-the flow of commit 34feb98, then judged by the sign-off command with ``--record`` (tile
-first, since the engine reads its report), on six and eight jobs. The first engine run, on
-the flow of a08b867, failed DRC; the fault and its fix are below.
+Both levels were built from RTL with ``make tile-gds tile-abstract engine-gds engine-abstract
+antenna-views`` on the flow of commit b452a8b, whose later commits change checks and
+documents only, then judged by the sign-off command with ``--record`` (the tile on b781c50,
+whose tile b452a8b leaves as it is, the engine on a7b47a9) and by the project's checks in a
+release run on a clean clone (below). The first build of 2.0, on the flow of 34feb98, had
+the port buffers where placement put them; its figures, where they moved, are given in
+brackets.
 
 ::
 
@@ -273,50 +276,126 @@ the flow of a08b867, failed DRC; the fault and its fix are below.
      - Top 2.0
    * - Power
      - 6.288
-     - 5.034
+     - 4.995
      - 11.061
-     - 8.468
+     - 8.719
    * - Clock
      - 0.793
-     - 0.719
+     - 0.677
      - 2.209
-     - 2.071
+     - 2.124
    * - Sequential
      - 2.563
      - 2.448
      - 5.684
-     - 3.830
+     - 3.874
    * - Combinational
      - 2.933
-     - 1.868
+     - 1.870
      - 3.168
-     - 2.566
+     - 2.722
    * - Internal
      - 3.661
-     - 2.873
+     - 2.870
      - 6.822
-     - 4.907
+     - 5.016
    * - Switching
      - 2.610
-     - 2.154
+     - 2.118
      - 4.221
-     - 3.549
+     - 3.689
    * - Leakage
      - 0.016
-     - 0.008
+     - 0.007
      - 0.018
-     - 0.012
+     - 0.014
    * - Energy of the run, nJ
      - 8.98
-     - 7.19
+     - 7.14
      - 15.80
-     - 12.10
+     - 12.46
 
-The engine draws 89.017 mW, the top's 8.468 mW and sixteen tiles at 5.034 mW, against
-111.666 mW in 1.4 (20.3% less); the goals are 100.49 and 5.659 mW. By unit the tile's MAC
-array fell from 2.139 to 1.658 mW, its expansion stage from 1.943 to 1.427 mW and its clock
-tree from 0.718 to 0.636 mW; the other units moved by less than 0.05 mW. In the top the
-clock gates of synthesis took the sequential share from 5.684 to 3.830 mW.
+The engine draws 88.640 mW (89.017), the top's 8.719 mW (8.468) and sixteen tiles at
+4.995 mW (5.034), against 111.666 mW in 1.4, 20.6% less; the goals are 100.49 and 5.659
+mW. The top's port buffers, now BUFx4 at the pins driving the wire to the spine, take
+0.518 mW against 0.401 mW in 1.4. By unit (``checks/power/units.py`` on the command's table
+of instances):
+
+.. list-table:: Workload by unit, mW
+   :header-rows: 1
+
+   * - Unit
+     - 1.4
+     - 2.0
+   * - Tile: MAC array
+     - 2.139
+     - 1.668
+   * - Tile: expansion stage
+     - 1.943
+     - 1.429
+   * - Tile: clock tree
+     - 0.718
+     - 0.610
+   * - Tile: accumulators
+     - 0.313
+     - 0.268
+   * - Tile: weight store
+     - 0.310
+     - 0.315
+   * - Tile: framing
+     - 0.274
+     - 0.222
+   * - Tile: input registers
+     - 0.269
+     - 0.264
+   * - Tile: result queue
+     - 0.199
+     - 0.162
+   * - Tile: port buffers
+     - 0.122
+     - 0.055
+   * - Tile: spares, scan enable tree
+     - 0.000
+     - 0.002
+   * - Top: clock tree and trunk
+     - 2.207
+     - 2.107
+   * - Top: weight loader
+     - 1.607
+     - 1.332
+   * - Top: collector, west
+     - 1.540
+     - 0.885
+   * - Top: collector, east
+     - 1.535
+     - 0.820
+   * - Top: beat builder and coefficient unit
+     - 1.310
+     - 0.672
+   * - Top: spine repeaters
+     - 1.092
+     - 1.098
+   * - Top: operand spine
+     - 0.707
+     - 0.538
+   * - Top: partial-sum output
+     - 0.470
+     - 0.576
+   * - Top: port buffers
+     - 0.401
+     - 0.518
+   * - Top: register block
+     - 0.109
+     - 0.087
+   * - Top: control, clocking, hold
+     - 0.084
+     - 0.084
+   * - Top: spares, scan enable tree
+     - 0.000
+     - 0.003
+
+In the top the clock gates of synthesis took the sequential share from 5.684 to 3.874 mW;
+in the tile the smallest cells took the combinational share from 2.933 to 1.870 mW.
 
 .. list-table:: Other tests, mW, tile and top apart
    :header-rows: 1
@@ -330,53 +409,129 @@ clock gates of synthesis took the sequential share from 5.684 to 3.830 mW.
      - Engine 2.0
    * - follower
      - 2.431
-     - 1.992
+     - 1.962
      - 9.116
-     - 5.100
+     - 5.344
      - 48.010
-     - 36.974
+     - 36.735
    * - short_batches (seed 7)
      - 1.524
-     - 1.216
+     - 1.187
      - 8.520
-     - 3.877
+     - 4.112
      - 32.909
-     - 23.340
+     - 23.099
    * - stalls (seed 3)
      - 2.144
-     - 1.722
+     - 1.692
      - 8.797
-     - 4.437
+     - 4.705
      - 43.093
-     - 31.994
+     - 31.776
 
-The top gains most where the engine waits, because its registers no longer take the clock
-while their data is idle.
+Each was run as ``signoff run signoff/NAME.toml --only power -D power_test=RUN --out
+build/signoff_power/NAME-RUN``, the engine's with ``-D tile_report`` naming the tile's run
+of the same test. The top gains most where the engine waits, because its registers no
+longer take the clock while their data is idle.
 
-Timing: tile setup +44.8 ps and hold +6.9 ps (FF), engine +43.2 and +20.5 ps, flat +42.7
-and +11.8 ps, all over the 32 ps floor, against 42.7, 47.9 and 42.7 ps in 1.4. The worst
-setup paths: in the tile from the expansion stage's S3 neighbors to the MAC array's S4
-products (1.4: the MAC array's S4 products to its S5 sums), and in the top from the
-coefficient unit's second stage to its third, whose registers now stand behind a clock gate
-of synthesis (1.4: ``psum_ready`` into the partial-sum queue). The tile timed
-alone at the flat slews of its inputs (``make flat-electrical``) keeps +31.7 ps, 0.3 ps under
-the floor; it is listed as open. Shift setup +6.23 ns. Clock at SS: insertion 364.6 ps, skew
-58.5 ps, chain port registers within 8.0 ps, every port register within 15.6 ps of its
-level's mean. IR drop 0.18% in the tile and 1.01% in the engine. SLVT 3.9% of the tile's
-cells and 3.7% of the engine's. Flat slew worst 256.8 ps against 320 ps.
+Port buffers at their pins
+--------------------------
 
-Model checks: the tile's views in both modes at SS, TT and FF within 0.6 ps of STA of the
-routed tile, the engine's within 2.1 ps (``gather_req_x[8]``), each with its faults. The
-views carry the property ``release`` "2.0". ``make views-unchanged`` finds 278 tile pins
-and 870 engine pins, their shapes and order, the outlines and macro names equal to 1.4's,
-and the pin order equal to ``doc/pin_order.rst``.
+Every engine port but the clock now has one buffer on its net, on the free site nearest its
+pin, FIRM and kept from the repairs (``flow/common/pin_buffers.tcl``; ``doc/plan.rst``, Port
+buffers at their pins). The farthest is 53.4 um from its pin (236.7), a scan input over the
+west tile column, whose buffer stands in the first channel; the chain ports' buffers stand
+in the spine's end rows. The chain inputs' capacitance in the six engine views is at most
+0.98 fF (``chain_in_data[52]`` at FF), and ``chain_hold_in``'s is under 1 fF (8.3 fF).
+The tile's scan inputs, chain output buffers and scan enable stand within 1.9 um of their
+pins (41.2 um), and the tile's ``scan_en`` pin is 0.8 fF (22.3 fF). The tile's 258 data
+ports are open: their cells stay up to 29.1 um from the pins.
 
-The engine's global route ends 4 tracks over the reserve, one more than 1.4's 3, at three
-horizontal edges under the second west column; detailed routing is clean at both levels.
-The run before the last change of the tile's abstract ended at 3. The row in
-``signoff/pending`` stays open.
+The builds on the way, each from RTL or from the tile's views, with the engine routed:
 
-Four faults were found on the way and fixed in the flow:
+.. list-table::
+   :header-rows: 1
+
+   * - Tile port cells at the pins
+     - Engine port buffers
+     - Global route, tracks over
+     - Detailed route, violations
+   * - none (first 2.0 build)
+     - placement
+     - 4
+     - 0
+   * - all, BUFx2 inputs
+     - at the pins
+     - 5
+     - 62, at ``wr_data[7]`` to ``[9]`` of every column
+   * - all, BUFx2, band of M3 and M4 obstructed
+     - at the pins, within 9 um of the edge
+     - 2
+     - 62, the same pins
+   * - all, delay cells on the inputs
+     - same
+     - 3
+     - 58, at ``res_data[66]`` and ``[67]`` of every column
+   * - same, M6 obstructed over the band
+     - same
+     - 5
+     - 592
+   * - none (the first build's views)
+     - same
+     - 3
+     - 0
+   * - scan ports only
+     - same
+     - 2
+     - 0
+   * - scan ports only
+     - same, BUFx4 inputs
+     - 1
+     - 0
+   * - scan ports only
+     - same, and a buffer for each tile column's ``res_pop``
+     - 1
+     - 0
+
+Neither a second call of the router from its wires nor a rip-up of the named nets with new
+global routes cleared the violations at neighbouring tile pins: each round ended at 22 to 24
+and the router put back its better wiring. With the first build's tile views and the
+engine's new port buffers the router was clean, and so was it with the tile's scan ports at
+their pins. With BUFx2 on the engine's inputs, flat timing kept 31.0 ps at SS on the reset's
+path from ``rst_n``, whose buffer at the south edge drove 13.9 fF of wire; with BUFx4 it
+keeps 41.9 ps.
+
+Checks on the build
+-------------------
+
+Timing: tile setup +41.9 ps (+44.8) and hold +11.8 ps (+6.9) at FF, engine +42.2 ps (+43.2)
+and +21.1 ps (+20.5), flat +40.6 ps (+42.7) and +11.8 ps, all over the 32 ps floor, against
+42.7, 47.9 and 42.7 ps in 1.4. The worst setup paths now start at ports: in the tile from
+``res_pop`` to a result queue entry's clock gate, in the engine and in flat timing from
+``gather_req_ready`` to the request queue. Shift setup +6.21 ns. Clock at SS: insertion
+362.4 ps, skew 52.0 ps, chain port registers within 16.3 ps, every port register within
+17.3 ps of its level's mean (FF: 222.2, 33.3, 9.9 and 11.6 ps). IR drop 0.20% in the tile
+and 1.76% in the engine (1.01%), at an output buffer on the north edge. SLVT 3.9% of the
+tile's cells and 4.0% of the engine's.
+
+The tile alone at the flat slews of its inputs keeps 37.9 ps (31.7), on ``res_pop`` at
+40.4 ps of slew; before each tile column's ``res_pop`` had a buffer of its own it kept 19.1
+ps at 168.5 ps. Flat slew worst 234.7 ps against 320 ps. Model checks: the tile's views in
+both modes at SS, TT and FF within 0.3 ps of STA of the routed tile (0.6), the engine's
+within 1.8 ps (2.1), each with its faults. Edge classes: hierarchical timing with 2.0's tile
+views is within 2.1 ps of flat in every class of both modes, ``scan_en`` into a tile
+included (9.9 ps). Two abutted engines on their views: chain setup +274.8 ps at SS and
++611.9 ps at FF, chain hold +220.3 and +94.1 ps, scan hold +327.6 ps at FF, 0 of 73 pin
+mismatches and no edge clearance fault. ``make views-unchanged`` finds 278 tile pins and 870
+engine pins, their shapes and order, the outlines and macro names equal to 1.4's, and the
+pin order equal to ``doc/pin_order.rst``. Spare check: 16 tile groups, farthest register
+11.87 um, 14 top groups, 17.73 um, all SLVT, none used.
+
+The engine's global route ends 1 track over the reserve (4), on M6 at x = 78 um in the
+spine's lowest rows, and 1 after the repairs; 1.4 ended at 3. Detailed routing is clean at
+both levels. The row in ``signoff/pending`` stays until the route reaches 0.
+
+Four faults were found on the way to the first build and fixed in the flow:
 
 * The engine's detailed route left 350 to 550 shorts at the pins of the north tiles. The
   abstract writer merges each row of tile pins and the wires that leave them into one
@@ -394,19 +549,8 @@ Four faults were found on the way and fixed in the flow:
 * The path classes had no class for the enables of those gates, and the engine's scan and
   slew faults named the metal fix's spare; both checks follow the new base.
 
-CI: ``.ci/run`` on a clean clone of 2eb274f with an empty HOME passed in 10 min 29 s.
-
-Edge classes: hierarchical timing with 2.0's tile views is within 1.1 ps of flat in every
-functional class. In shift, ``scan_en`` into a tile reads 9.9 ps pessimistic in setup and
-6.7 ps optimistic in hold; both come from the view's lumped ``scan_en`` net, whose split is
-recorded in ``checks/flat/edge_causes.txt``, and flat timing has 203.9 ps of hold on that
-path. The "old" column now times 1.4's tile views on 2.0's layout, for comparison only.
-
-Two abutted 2.0 engines on their views: chain setup +212.4 ps at SS and +586.0 ps at FF,
-chain hold +207.7 and +83.5 ps, scan setup +8,935.6 ps and scan hold +336.2 ps at FF (1.4:
-+292.9, +610.1, +228.6, +93.2 ps), 0 of 73 pin mismatches and no edge clearance fault.
-``make handoff`` writes 2.0's views of both modes at SS, TT and FF, the antenna LEFs and the
-GDS.
+With the port buffers, the edge classes failed on the causes recorded for ``scan_en`` into a
+tile, which the tile's buffer at the pin has removed; the causes were dropped (fa0f475).
 
 DRC draws, each ``signoff run ... --only drc --seed N`` with its own ``--out``, counted by
 ``make drc-coverage-tile`` and ``drc-coverage-engine``; every run has 0 markers:
@@ -419,16 +563,26 @@ DRC draws, each ``signoff run ... --only drc --seed N`` with its own ``--out``, 
      - Windows checked
      - By region, or by content
    * - Tile
-     - sign-off and seeds 2 to 11
+     - sign-off and seeds 2 to 9
      - 41 of 45
-     -
+     - not checked: (2, 7), (0, 8), (1, 8) and (2, 8), the north-west rows
    * - Engine
-     - sign-off and seeds 2 to 5
-     - 384 of 800
-     - spine 80 of 80, channel 120 of 252, edge 30 of 84, over the tiles 154 of 384; 128 of
-       the 141 windows with a top-level cell or a chain pin, all 4 with a chain pin
+     - sign-off and seeds 2 to 7
+     - 448 of 800
+     - spine 80 of 80, channel 144 of 252, edge 39 of 84, over the tiles 185 of 384; 131 of
+       the 138 windows with a top-level cell or a chain pin, all 4 with a chain pin
 
-Not run on 2.0 yet: further DRC draws, until every window with a top-level cell and every
-tile window is checked, and the release run on a clean clone. Still open: every port's buffer at its pin (the floorplan
-check names the farthest, 42.5 um in the tile for ``scan_out[0]``, but does not fail on
-it), and with it the chain inputs' capacitance in the views at 4 fF.
+The engine's seven unchecked windows with a top-level cell are (25, 0) and (29, 0) at the
+south edge with 16 port buffers each, (4, 6), (5, 6), (19, 14) and (24, 19) in channels
+with 1 to 6 cells, and (0, 8) in the west column with 1 cell.
+
+Release runs
+------------
+
+A clean clone of a7b47a9 ran ``make signoff SIGNOFF_ARGS=--release`` in 71 min. It rebuilt
+both levels from RTL, gave SIGNOFF PASS mac_tile (27 passed) and SIGNOFF PASS dcn_engine (29
+passed) under the release bars, and passed every project check and fault but
+``edge-classes`` and ``edge-classes-fault``, which ran before ``views-unchanged`` had built
+the 1.4 reference views that they read (``sha256sum: build/release_1_4/build/mac_tile/mac_tile_ss.lib:
+No such file or directory``). Commit 6485940 makes the edge classes depend on those views.
+The release run on a clean clone of 6485940 had not ended when this record was written.

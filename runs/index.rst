@@ -157,10 +157,10 @@ what was run, what failed and what changed next.
      - 2,279 tile, 3,120 engine
    * - `16_release_2_0 <16_release_2_0.rst>`_
      - both
-     - new base of 1.4's RTL for power: synthesis on the workload's activity with clock gates, smallest cells and denser placement in the tile, power recovery by threshold voltage down to a 32 ps floor; SIGNOFF PASS at both levels, tile 5.034 mW, engine 89.017 mW
-     - +44.8 tile, +43.2 engine
+     - new base of 1.4's RTL for power: synthesis on the workload's activity with clock gates, smallest cells and denser placement in the tile, power recovery by threshold voltage down to a 32 ps floor, port buffers at the engine's pins and the tile's scan pins; SIGNOFF PASS at both levels, tile 4.995 mW, engine 88.640 mW
+     - +41.9 tile, +42.2 engine
      - 0
-     - +6.9 tile, +20.5 engine (FF)
-     - 4
-     - 0 tile; engine 0 in 160 of 800 windows (2 markers in the run before the pin-band fix)
-     - 2,215 tile, 3,138 engine
+     - +11.8 tile, +21.1 engine (FF)
+     - 1
+     - 0 tile in 41 of 45 windows; engine 0 in 448 of 800 windows
+     - 2,184 tile, 3,071 engine
