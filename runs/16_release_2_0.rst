@@ -563,18 +563,19 @@ DRC draws, each ``signoff run ... --only drc --seed N`` with its own ``--out``, 
      - Windows checked
      - By region, or by content
    * - Tile
-     - sign-off and seeds 2 to 9
+     - sign-off and seeds 2 to 13
      - 41 of 45
-     - not checked: (2, 7), (0, 8), (1, 8) and (2, 8), the north-west rows
+     - not checked: (2, 7), (0, 8), (1, 8) and (2, 8), in the north-west rows, which none
+       of the 13 draws took (seeds 10 to 13 added no window)
    * - Engine
-     - sign-off and seeds 2 to 7
-     - 448 of 800
-     - spine 80 of 80, channel 144 of 252, edge 39 of 84, over the tiles 185 of 384; 131 of
+     - sign-off and seeds 2 to 9
+     - 499 of 800
+     - spine 80 of 80, channel 158 of 252, edge 44 of 84, over the tiles 217 of 384; 134 of
        the 138 windows with a top-level cell or a chain pin, all 4 with a chain pin
 
-The engine's seven unchecked windows with a top-level cell are (25, 0) and (29, 0) at the
-south edge with 16 port buffers each, (4, 6), (5, 6), (19, 14) and (24, 19) in channels
-with 1 to 6 cells, and (0, 8) in the west column with 1 cell.
+The engine's four unchecked windows with a top-level cell, as (column, row) from the
+south-west corner, are (4, 6), (5, 6) and (24, 19) in channels, with 2, 1 and 6 cells, and
+(0, 8) in the west column with 1 cell.
 
 Release runs
 ------------
