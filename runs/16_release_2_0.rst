@@ -586,4 +586,8 @@ passed) under the release bars, and passed every project check and fault but
 ``edge-classes`` and ``edge-classes-fault``, which ran before ``views-unchanged`` had built
 the 1.4 reference views that they read (``sha256sum: build/release_1_4/build/mac_tile/mac_tile_ss.lib:
 No such file or directory``). Commit 6485940 makes the edge classes depend on those views.
-The release run on a clean clone of 6485940 had not ended when this record was written.
+A clean clone of 6485940 then ran ``make signoff SIGNOFF_ARGS=--release`` and exited 0 after
+74 min: it rebuilt both levels from RTL, gave SIGNOFF PASS mac_tile (27 passed) and SIGNOFF
+PASS dcn_engine (29 passed) under the release bars, and passed every project check, each
+fault failing as meant, and ``make handoff``. CI (``.ci/run``) passed on a clean clone of
+c7eb1fe with an empty HOME in 9 min 30 s.
