@@ -59,3 +59,27 @@ drc-coverage-fault:
 	cat $(DRC_FAULT_RUN).log
 	grep -qE '^drc coverage: FAIL: .*: [0-9]+ clips placed, the run says it checked [0-9]+ windows$$' $(DRC_FAULT_RUN).log || \
 	    { echo "failed, but not on the missing clip"; exit 1; }
+
+# The windows that no draw took: sign-off's draws favour the windows with the most content,
+# and thirteen draws never took the tile's four north-west windows, which hold a few logic
+# cells or none beside filler cells and the supply grid. The platform's deck runs on each of them, cut with a margin, and only
+# the stock rules that the passing runs list may mark them (checks/drc/stand_in.py). The
+# tile's are all its unchecked windows; the engine's those with a top-level cell or chain pin.
+DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_STAND_IN = python3 checks/drc/stand_in.py --deck $(DRC_DECK)
+.PHONY: drc-stand-in-tile drc-stand-in-engine drc-stand-in-fault
+
+drc-stand-in-tile: drc-coverage-tile
+	$(DRC_STAND_IN) --report $(DRC_COVERAGE_BUILD)/mac_tile.txt --gds $(DRC_TILE_GDS) \
+	    --work $(DRC_COVERAGE_BUILD)/stand_in_tile --out $(DRC_COVERAGE_BUILD)/stand_in_tile.txt $(DRC_TILE_RUNS)
+
+drc-stand-in-engine: drc-coverage-engine
+	$(DRC_STAND_IN) --report $(DRC_ENGINE_REPORT) --gds $(DRC_ENGINE_GDS) \
+	    --work $(DRC_COVERAGE_BUILD)/stand_in_engine --out $(DRC_COVERAGE_BUILD)/stand_in_engine.txt $(DRC_ENGINE_RUNS)
+
+# the check must fail on a wire of M3 10 nm wide in the tile's first unchecked window
+drc-stand-in-fault: drc-coverage-tile
+	if $(DRC_STAND_IN) --report $(DRC_COVERAGE_BUILD)/mac_tile.txt --gds $(DRC_TILE_GDS) --fault \
+	    --work $(DRC_COVERAGE_BUILD)/stand_in_fault $(DRC_TILE_RUNS) > $(DRC_COVERAGE_BUILD)/stand_in_fault.log 2>&1; then \
+	    cat $(DRC_COVERAGE_BUILD)/stand_in_fault.log; echo "the stand-in passed a wire below the width rule"; exit 1; fi
+	grep -E '^fault: window_[0-9]+_[0-9]+: 1 markers of M3\.W\.1, which no passing run lists$$' $(DRC_COVERAGE_BUILD)/stand_in_fault.log

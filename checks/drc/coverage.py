@@ -2,13 +2,14 @@
 """Which DRC windows of a die the sign-off runs have checked, from the clips that each run left."""
 
 import argparse
-import hashlib
 import json
 import re
 import sys
 from pathlib import Path
 
 import klayout.db as kdb
+
+from common import finish, sha256
 
 WINDOW_UM = 10
 TILE_MACRO = "mac_tile"
@@ -20,17 +21,6 @@ REGIONS = ("spine", "channel", "edge", "over_tile")
 
 class Failure(Exception):
     pass
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    try:
-        with open(path, "rb") as stream:
-            for block in iter(lambda: stream.read(1 << 20), b""):
-                digest.update(block)
-    except OSError as error:
-        raise Failure(f"cannot read {path}: {error.strerror}")
-    return digest.hexdigest()
 
 
 def section(text, name, path):
@@ -472,19 +462,8 @@ def main():
             if window not in covered:
                 faults.append(f"window {window} holds wiring of {', '.join(sorted(net_windows[window]))} and was not checked")
 
-    lines.append("")
-    if faults:
-        lines += [f"fault: {fault}" for fault in faults]
-        lines.append("drc coverage: FAIL")
-    else:
-        lines.append(f"drc coverage: PASS, every run clean, {len(covered)} of {grid.count()} windows checked")
-    text = "\n".join(lines) + "\n"
-    print(text, end="")
-    if args.out:
-        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.out).write_text(text)
-    return 1 if faults else 0
-
+    return finish(lines, faults, "drc coverage",
+                  f"every run clean, {len(covered)} of {grid.count()} windows checked", args.out)
 
 if __name__ == "__main__":
     sys.exit(main())
