@@ -60,10 +60,11 @@ drc-coverage-fault:
 	grep -qE '^drc coverage: FAIL: .*: [0-9]+ clips placed, the run says it checked [0-9]+ windows$$' $(DRC_FAULT_RUN).log || \
 	    { echo "failed, but not on the missing clip"; exit 1; }
 
-# The windows that no draw took: sign-off's draws favour the windows with the most content,
-# and thirteen draws never took the tile's four north-west windows, which hold a few logic
-# cells or none beside filler cells and the supply grid. The platform's deck runs on each of them, cut with a margin, and only
-# the stock rules that the passing runs list may mark them (checks/drc/stand_in.py). The
+# The windows that no draw took: the draws are not even. Of 32 draws of the tile, each window
+# of rows 0 to 6 was taken by 24 to 32, while the four north-west windows, which hold 10 logic
+# cells or none beside filler cells and the supply grid, were first taken by the 18th to the
+# 32nd. The platform's deck runs on each window that the runs left, cut with a margin, and
+# only the stock rules that the passing runs list may mark it (checks/drc/stand_in.py). The
 # tile's are all its unchecked windows; the engine's those with a top-level cell or chain pin.
 DRC_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
 DRC_STAND_IN = python3 checks/drc/stand_in.py --deck $(DRC_DECK)
@@ -77,9 +78,16 @@ drc-stand-in-engine: drc-coverage-engine
 	$(DRC_STAND_IN) --report $(DRC_ENGINE_REPORT) --gds $(DRC_ENGINE_GDS) \
 	    --work $(DRC_COVERAGE_BUILD)/stand_in_engine --out $(DRC_COVERAGE_BUILD)/stand_in_engine.txt $(DRC_ENGINE_RUNS)
 
-# the check must fail on a wire of M3 10 nm wide in the tile's first unchecked window
+# The check must fail on a wire of M3 10 nm wide in the tile's window (0, 8). The runs may
+# have left no window, so the fault's copy of the coverage report lists that one as left.
+DRC_FAULT_REPORT := $(DRC_COVERAGE_BUILD)/stand_in_fault_report.txt
+DRC_FAULT_WINDOW := "  ( 0,  8)  x    0.000 to    9.007  y   78.240 to   88.020"
+
 drc-stand-in-fault: drc-coverage-tile
-	if $(DRC_STAND_IN) --report $(DRC_COVERAGE_BUILD)/mac_tile.txt --gds $(DRC_TILE_GDS) --fault \
+	sed -n '/^windows not covered (/q;p' $(DRC_COVERAGE_BUILD)/mac_tile.txt > $(DRC_FAULT_REPORT)
+	{ echo "windows not covered (1), as (column, row) from the south-west corner:"; echo $(DRC_FAULT_WINDOW); \
+	    echo; grep '^drc coverage: PASS' $(DRC_COVERAGE_BUILD)/mac_tile.txt; } >> $(DRC_FAULT_REPORT)
+	if $(DRC_STAND_IN) --report $(DRC_FAULT_REPORT) --gds $(DRC_TILE_GDS) --fault \
 	    --work $(DRC_COVERAGE_BUILD)/stand_in_fault $(DRC_TILE_RUNS) > $(DRC_COVERAGE_BUILD)/stand_in_fault.log 2>&1; then \
 	    cat $(DRC_COVERAGE_BUILD)/stand_in_fault.log; echo "the stand-in passed a wire below the width rule"; exit 1; fi
-	grep -E '^fault: window_[0-9]+_[0-9]+: 1 markers of M3\.W\.1, which no passing run lists$$' $(DRC_COVERAGE_BUILD)/stand_in_fault.log
+	grep -E '^fault: window_0_8: 1 markers of M3\.W\.1, which no passing run lists$$' $(DRC_COVERAGE_BUILD)/stand_in_fault.log

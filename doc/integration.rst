@@ -679,9 +679,9 @@ and the NPU's check cannot rely on the engine's side of a pin.
 What was not checked
 ====================
 
-* DRC draws of release 2.0 cover 41 of the tile's 45 windows and 499 of the engine's 800,
-  134 of the 138 with a top-level cell or a chain pin (``runs/16_release_2_0.rst`` lists the
-  rest). Its Liberty views were compared with 1.4's only through the model checks and the
+* DRC draws of release 2.0 cover all 45 of the tile's windows and 747 of the engine's 800,
+  all 138 with a top-level cell or a chain pin among them; the other 53 hold taps, fillers,
+  wiring and the tiles' own layout (``runs/16_release_2_0.rst`` lists them). Its Liberty views were compared with 1.4's only through the model checks and the
   abutment check.
 * In the tile, the data ports' cells stand where placement puts them, up to 29.1 um from
   their pins; the scan ports' stand at their pins. The tile's views hold that wire, and the

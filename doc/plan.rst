@@ -1823,8 +1823,15 @@ FIRM and kept from the repairs, with the pin's net kept from them too.
   inside the tile's pin band and their end-of-line rules met. A second call of
   the router from its wires, a rip-up of the nets around the markers, new
   global routes for the named nets, and obstructions over the band on M3 and M4
-  (or M6) did not clear them. Their cells stay where placement puts them, up to
-  29 um from the pins.
+  (or M6) did not clear them. A fourth build, of the flow of the recorded layout
+  with only the clock left out of the tile's call, put the cells of all 275
+  ports within 2.3 um of their pins and routed the tile clean. The engine,
+  synthesized anew against the changed tile views, ended its first global route
+  11 tracks over the reserve (the limit is 5 and 1.4 had 3), on edges of M2, M4
+  and M6 in the spine's lower rows around x = 127 um, where the recorded build's
+  tightest area lies too; with the limit raised for that trial alone, detailed
+  routing left no violation. The data ports' cells therefore stay where
+  placement puts them, up to 29 um from the pins.
 
 The floorplan check (``checks/floorplan.py``) fails where a pin's net meets
 anything but one buffer, delay or tie cell, or where that cell stands farther

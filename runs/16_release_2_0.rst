@@ -563,19 +563,70 @@ DRC draws, each ``signoff run ... --only drc --seed N`` with its own ``--out``, 
      - Windows checked
      - By region, or by content
    * - Tile
-     - sign-off and seeds 2 to 13
-     - 41 of 45
-     - not checked: (2, 7), (0, 8), (1, 8) and (2, 8), in the north-west rows, which none
-       of the 13 draws took (seeds 10 to 13 added no window)
+     - sign-off and seeds 2 to 32
+     - 45 of 45
+     - every window; the four north-west windows first with seeds 18, 20, 28 and 32
    * - Engine
-     - sign-off and seeds 2 to 9
-     - 499 of 800
-     - spine 80 of 80, channel 158 of 252, edge 44 of 84, over the tiles 217 of 384; 134 of
-       the 138 windows with a top-level cell or a chain pin, all 4 with a chain pin
+     - sign-off and seeds 2 to 29
+     - 747 of 800
+     - spine 80 of 80, channel 239 of 252, edge 77 of 84, over the tiles 351 of
+       384; all 138 windows with a top-level cell or a chain pin (seeds 10 to 13 took the
+       last four), all 4 with a chain pin
 
-The engine's four unchecked windows with a top-level cell, as (column, row) from the
-south-west corner, are (4, 6), (5, 6) and (24, 19) in channels, with 2, 1 and 6 cells, and
-(0, 8) in the west column with 1 cell.
+The engine's unchecked windows hold taps, fillers, wiring and the tiles' own layout, but no
+top-level cell and no chain pin:
+
+.. code-block:: text
+
+   unchecked windows by region, as (column, row) from the south-west corner:
+     spine (0): none
+     channel (13): (34,1) (30,2) (15,3) (14,5) (29,5) (35,5) (10,6) (20,6) (5,13) (4,16) (35,16) (25,17) (9,18)
+     edge (7): (21,0) (38,0) (0,17) (0,18) (2,19) (3,19) (7,19)
+     over_tile (33): (28,2) (3,3) (12,3) (2,4) (28,4) (32,4) (6,5) (23,5) (38,5) (28,6) (3,7) (8,7) (11,7) (17,7) (33,7) (1,8) (36,8) (1,11) (37,11) (38,11) (27,12) (2,13) (23,13) (26,13) (33,13) (1,15) (12,16) (31,16) (36,16) (13,17) (32,17) (36,17) (13,18)
+
+The draws are not even. Of the tile's 32 draws, each window of rows 0 to 6 was taken by 24 to
+32, those of rows 7 and 8, which hold 38 logic cells or fewer beside filler cells and the
+supply grid, by 1 to 12, and (2, 8), (0, 8), (2, 7) and (1, 8) first by seeds 18, 20, 28 and
+32. Until the draws reach a window, the platform's deck can stand in for it (``make
+drc-stand-in-tile`` and ``drc-stand-in-engine``, ``checks/drc/stand_in.py``): the window is
+cut from the GDS with a 1 um margin, KLayout runs the deck on the cut, and a marker that
+reaches into the window fails unless its rule is one that the passing draws list as stock.
+Its fault, a wire of M3 10 nm wide in the tile's window (0, 8), fails on M3.W.1 (``make
+drc-stand-in-fault``). On the tile's four windows that 13 draws had left, and on the
+engine's four with a top-level cell that 9 draws had left, it found no marker outside the
+stock rules, and the draws that later took those windows passed them too:
+
+.. code-block:: text
+
+   mac_tile: 4 windows that no draw took, from build/drc_coverage/mac_tile.txt
+     6b47bc956d0991b7a4c2aaa0ff203d467c3aef6d159d1b90f53054a465282a0f  build/mac_tile/mac_tile.gds
+   stock rules, from 13 passing runs: LIG.LISD.S.7 LIG.S.4-5 M1.S.2 M4.S.3 M4.S.4 M4.S.5 V0.S.1 V2.M3.AUX.2 V4.M5.AUX.2
+   deck /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc, margin 1.0 um
+
+   window                  x um              y um  markers in margin  stock judged seconds
+   ( 2,  7)     18.014-  27.022   68.460-  78.240     1229      1116    113      0      35
+   ( 0,  8)      0.000-   9.007   78.240-  88.020      218        20    198      0      22
+   ( 1,  8)      9.007-  18.014   78.240-  88.020      470       272    198      0      31
+   ( 2,  8)     18.014-  27.022   78.240-  88.020      580       481     99      0      26
+
+   drc stand-in: PASS, 4 windows, no marker of a rule outside the stock rules
+
+   dcn_engine: 4 windows that no draw took, from build/drc_coverage/dcn_engine.txt
+     77754ce8b477c1cf0f2c9582e5c6f3c29b35230241c84694a75cdd65dbfcb162  build/dcn_engine/dcn_engine.gds
+   stock rules, from 9 passing runs: GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 M8.S.8 V0.S.1 V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V7.M8.AUX.2
+   deck /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc, margin 1.0 um
+
+   window                  x um              y um  markers in margin  stock judged seconds
+   ( 4,  6)     39.323-  49.154   57.510-  67.095     1903      1453    450      0      44
+   ( 5,  6)     49.154-  58.984   57.510-  67.095     2163      1646    517      0      51
+   ( 0,  8)      0.000-   9.831   76.680-  86.265     2100      1490    610      0      43
+   (24, 19)    235.937- 245.768  182.115- 191.700      508       384    124      0      23
+
+   drc stand-in: PASS, 4 windows, no marker of a rule outside the stock rules
+
+Its first version named a rule by its description, which for the deck's ``LIG.S.4-5`` begins
+with ``LISD.S.4-5``, and so failed on stock markers in the engine's windows; it now takes the
+rule's name, as the draws' reports do.
 
 Release runs
 ------------

@@ -162,5 +162,5 @@ what was run, what failed and what changed next.
      - 0
      - +11.8 tile, +21.1 engine (FF)
      - 1
-     - 0 tile in 41 of 45 windows; engine 0 in 499 of 800 windows
+     - 0 tile in 45 of 45 windows; engine 0 in 747 of 800 windows
      - 2,184 tile, 3,071 engine

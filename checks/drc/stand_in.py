@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """The platform's DRC deck on the windows that no sign-off draw took.
 
-The sign-off command checks a die of over 36 windows on a draw of them, and its draws favour
-the windows with the most content: thirteen draws of the tile never took the four windows of
-its north-west rows, which hold a few logic cells or none beside filler cells and the supply
-grid. This check stands in for those windows and no others. It reads the windows that the
+The sign-off command checks a die of over 36 windows on a draw of them, and the draws are not
+even: of 32 draws of the tile, each window of rows 0 to 6 was taken by 24 to 32, while the
+four windows of its north-west rows, which hold 10 logic cells or none beside filler cells
+and the supply grid, were first taken by the 18th to the 32nd. This check stands in for
+windows that the draws have not taken, and no others. It reads the windows that the
 coverage report (checks/drc/coverage.py) left unchecked, cuts each from the GDS with a
 margin, runs the platform's KLayout deck on the cut, and keeps the markers that reach into
 the window itself; a marker in the margin belongs to a cut shape or to a neighbouring window.
@@ -32,7 +33,7 @@ WINDOW_LINE = re.compile(r"^\s*\(\s*(\d+),\s*(\d+)\)\s+x\s+([\d.]+) to\s+([\d.]+
 SECTIONS = (re.compile(r"^windows not covered \((\d+)\)"),
             re.compile(r"^uncovered windows with a top-level cell or chain pin \((\d+)\)"))
 RULE = re.compile(r"^([A-Z][A-Z0-9]*(?:\.[A-Z0-9-]+)+)")
-# a thin wire on M3 in the middle of the first window: 10 nm wide against a width of 18 nm
+# a thin wire on M3 in the middle of the first window listed: 10 nm wide against a width of 18 nm
 FAULT_LAYER = (30, 0)
 
 
