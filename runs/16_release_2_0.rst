@@ -641,4 +641,6 @@ A clean clone of 6485940 then ran ``make signoff SIGNOFF_ARGS=--release`` and ex
 74 min: it rebuilt both levels from RTL, gave SIGNOFF PASS mac_tile (27 passed) and SIGNOFF
 PASS dcn_engine (29 passed) under the release bars, and passed every project check, each
 fault failing as meant, and ``make handoff``. CI (``.ci/run``) passed on a clean clone of
-c7eb1fe with an empty HOME in 9 min 30 s.
+c7eb1fe with an empty HOME in 9 min 30 s, and on one of 42b08a1, which adds the DRC stand-in
+and its fault, in 8 min 36 s. The stand-in and the DRC counts are not part of ``make
+signoff``: they read the run folders of the draws.
