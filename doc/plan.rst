@@ -1830,8 +1830,13 @@ FIRM and kept from the repairs, with the pin's net kept from them too.
   11 tracks over the reserve (the limit is 5 and 1.4 had 3), on edges of M2, M4
   and M6 in the spine's lower rows around x = 127 um, where the recorded build's
   tightest area lies too; with the limit raised for that trial alone, detailed
-  routing left no violation. The data ports' cells therefore stay where
-  placement puts them, up to 29 um from the pins.
+  routing left no violation. The same tile under the recorded engine netlist,
+  synthesized against the views before the change (a trial only, since a
+  rebuild synthesizes the engine anew), ended its global route 1 track over, as
+  the recorded build does, and routed with no violation: the tile's new
+  abstract does not crowd the spine, the new engine netlist does. The data
+  ports' cells therefore stay where placement puts them, up to 29 um from the
+  pins.
 
 The floorplan check (``checks/floorplan.py``) fails where a pin's net meets
 anything but one buffer, delay or tie cell, or where that cell stands farther
