@@ -357,8 +357,9 @@ head at the edge.
      - Consequence
    * - Offset (input)
      - 2
-     - Two descriptors can be taken back to back. The sustained rate is one
-       every 4 cycles, set by dispatch.
+     - Two descriptors can be taken back to back, and dispatch takes at most
+       one every 4 cycles. The sustained rate is one every 16 cycles, set by
+       the start spacing of the beat builder.
    * - Gather response (input)
      - 3
      - One beat per cycle can be sustained

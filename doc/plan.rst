@@ -385,9 +385,10 @@ free when the coefficients arrive.
 
 Gather responses pass their port register into a 3-entry response queue.
 The join issues a beat into ``bb_q`` from the head of the response queue and
-the head of the coefficient queue. The first beat of a pixel-tap issues only
-when no pixel-tap is open, ``set_ready`` of its bank is 1, the previous start
-was at least 16 edges earlier and ``hold_out_q`` is 0. Every later beat
+the head of the coefficient queue. The first beat of a pixel-tap issues at
+the first edge at which the heads of the response and coefficient queues are
+present, no pixel-tap is open, ``set_ready`` of its bank is 1, the previous
+start was at least 16 edges earlier and ``hold_out_q`` is 0. Every later beat
 issues when a response is present and ``hold_out_q`` is 0. The coefficient
 entry pops with the last beat of its pixel-tap.
 
@@ -710,7 +711,10 @@ and the pixel-tap reads stale weights.
 
 Either way the bank becomes LOADED when the beat with ``weight_last`` pops,
 and the index restarts at 0. The error bits are one-cycle pulses into the
-sticky STATUS bits, which show them from the edge after the pulse.
+sticky STATUS bits, which show them from the edge after the pulse. The
+``WEIGHT_INCOMPLETE`` pulse is registered at the edge at which the beat
+enters ``op_s1``, and the ``WEIGHT_LENGTH`` pulse at the edge at which the
+beat pops. ``FRAME_ERROR`` takes the OR of the tiles' ``frame_error`` pulses.
 
 Configuration
 =============
