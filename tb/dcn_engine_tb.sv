@@ -20,7 +20,7 @@ module dcn_engine_tb;
   localparam logic [5:0] ADDR_ACTIVE_CONTROL = 6'h14;
   localparam logic [5:0] ADDR_ACTIVE_SHAPE = 6'h18;
   localparam logic [5:0] ADDR_ACTIVE_CHANNELS = 6'h1C;
-  localparam logic [31:0] ID_VALUE = 32'h44434E04;
+  localparam logic [31:0] ID_VALUE = 32'h44434E05;
   localparam logic [31:0] SHAPE_MASK = 32'h0FFF0FFF;
   localparam int FRAME_ERROR = 0;
   localparam int WEIGHT_INCOMPLETE = 1;
