@@ -63,7 +63,8 @@
       "+test=registers +seed=13",
       "+test=weight_banks +seed=17",
       "+test=follower_reset +seed=19",
-      "+test=register_reset_apply +seed=23"
+      "+test=register_reset_apply +seed=23",
+      "+test=row_reset +seed=29"
     ]
   },
   "spec": "doc/plan.rst",

@@ -362,6 +362,7 @@ module dcn_engine_tb;
   bit tap_force [MAX_TAPS];
   bit tap_raw [MAX_TAPS];
   bit tap_dropped [MAX_TAPS];
+  int tap_deadline [MAX_TAPS];
   int tap_psum_cycle [MAX_TAPS];
 
   // loop bounds held in variables keep these loops rolled in compiled simulators
@@ -394,6 +395,7 @@ module dcn_engine_tb;
     tap_force[t] = 1'b0;
     tap_raw[t] = 1'b0;
     tap_dropped[t] = 1'b0;
+    tap_deadline[t] = 0;
     tap_psum_cycle[t] = -1;
     for (int i = 0; i < lane_count * 4; i++) begin
       tap_neighbors[t * 16 + i] = {pixel(image_seed, 16 * group + i, tap_top[t] + 1, tap_left[t] + 1),
@@ -583,6 +585,33 @@ module dcn_engine_tb;
   int reg_low_cycle = '0;
   int reg_first_axi_cycle = '0;
 
+  // row emulation, with the head as engine 0 and the design at row_position
+  localparam int ROW_ENGINES = 3;
+  // edges from a last beat on chain_in_data to the last partial-sum beat of its pixel-tap, no stall
+  localparam int ROW_LATENCY = 27;
+  bit row_mode = '0;
+  int row_position = 1;
+  bit row_reset_whole = '0;
+  bit row_west_reset = '0;
+  bit row_discard = '0;
+  bit row_passed = '0;
+  int row_t0 = '0;
+  int row_next_set = '0;
+  int row_kept [ROW_ENGINES];
+  int row_drop [ROW_ENGINES];
+  int row_count [ROW_ENGINES];
+  int row_lag_min [ROW_ENGINES];
+  int row_lag_max [ROW_ENGINES];
+  int row_done_tap [ROW_ENGINES - 1][MAX_TAPS];
+  int row_done_edge [ROW_ENGINES - 1][MAX_TAPS];
+  int row_done_total [ROW_ENGINES - 1];
+  int row_recoveries = '0;
+  int row_engine_drops = '0;
+  int row_west_drops = '0;
+  int row_late_runs = '0;
+  int row_base = '0;
+  int row_passed_checks = '0;
+
   // reset windows, counted in clk edges from edge 1, the first edge that samples the pin low
   bit core_sampled_low = '0;
   bit reg_sampled_low = '0;
@@ -651,8 +680,74 @@ module dcn_engine_tb;
   int bvalid_rise_edge = '0;
   int rvalid_rise_edge = '0;
 
+  // an emulated engine completes a pixel-tap once its last beat has passed, and the NPU may take the sums late
+  function automatic void row_sent(int t);
+    int n;
+    int done;
+    for (int q = 0; q < row_position; q++) begin
+      n = row_done_total[q];
+      done = cycle - 4 * (row_position - q) + ROW_LATENCY + row_lag_min[q]
+             + random_below(row_lag_max[q] - row_lag_min[q] + 1);
+      if (n > 0 && done < row_done_edge[q][n - 1] + 16)
+        done = row_done_edge[q][n - 1] + 16;
+      row_done_tap[q][n] = t;
+      row_done_edge[q][n] = done;
+      row_done_total[q] = n + 1;
+    end
+  endfunction
+
+  // pixel-taps the NPU would hold from emulated engine q with t0 at the given edge
+  function automatic int row_kept_at(int q, int t0);
+    int kept;
+    int drop;
+    kept = row_kept[q];
+    drop = row_drop[q];
+    for (int k = 0; k < row_done_total[q]; k++) begin
+      if (row_done_edge[q][k] >= t0)
+        break;
+      if (drop > 0)
+        drop--;
+      else if (row_done_tap[q][k] == kept)
+        kept++;
+    end
+    return kept;
+  endfunction
+
+  // step 1 takes c_e at the first reset of a recovery and drops every later partial sum
+  function automatic void row_reset_edge();
+    if (row_discard)
+      return;
+    row_t0 = cycle;
+    for (int q = 0; q < row_position; q++)
+      row_count[q] = row_kept_at(q, cycle);
+    row_count[row_position] = row_kept[row_position];
+    row_discard = 1'b1;
+    row_passed = 1'b0;
+  endfunction
+
+  // step 5 for the design
+  function automatic void row_psum_done(int t);
+    if (row_drop[row_position] > 0) begin
+      row_drop[row_position]--;
+      row_engine_drops++;
+    end else if (t != row_kept[row_position]) begin
+      fail($sformatf("pixel-tap %0d kept while pixel-tap %0d is the next one the NPU lacks", t, row_kept[row_position]));
+    end else begin
+      row_kept[row_position]++;
+    end
+  endfunction
+
   // everything taken up to edge 1 of a core reset is lost
   function automatic void flush_core_traffic();
+    // in a row the NPU resets only the design's port ends, and the emulated head stops on its hold
+    if (row_mode) begin
+      weight_holding = 1'b0;
+      wq_next = wq_total;
+      chain_armed = 1'b0;
+      if (row_reset_whole)
+        row_west_reset = 1'b1;
+      return;
+    end
     offset_holding = 1'b0;
     offset_next = tap_total;
     greq_next = tap_total;
@@ -718,6 +813,8 @@ module dcn_engine_tb;
         rst_n = 1'b0;
         core_flushed = 1'b0;
         core_with_register = 1'b0;
+        if (row_mode)
+          row_reset_edge();
       end else if (!rst_n && core_low_edges >= core_reset_length) begin
         rst_n = 1'b1;
         core_reset_pending = 1'b0;
@@ -1194,14 +1291,28 @@ module dcn_engine_tb;
   endfunction
 
   function automatic bit chain_may_start(int t);
-    if (cycle - chain_last_start < 16 || !rst_n || core_high_edges < (tap_force[t] ? 3 : 9))
+    if (cycle - chain_last_start < 16)
+      return 1'b0;
+    // an emulated head sees a reset of the design only through its hold
+    if (!row_mode && (!rst_n || core_high_edges < (tap_force[t] ? 3 : 9)))
       return 1'b0;
     if (tap_force[t])
       return 1'b1;
     if (hold_at_head() !== 1'b0 && chain_respect_hold)
       return 1'b0;
-    if (set_done_cycle[tap_set[t]] < 0 || cycle < set_done_cycle[tap_set[t]] + 16)
-      return 1'b0;
+    if (set_done_cycle[tap_set[t]] < 0 || cycle < set_done_cycle[tap_set[t]] + 16) begin
+      if (tap_deadline[t] == 0 || cycle < tap_deadline[t])
+        return 1'b0;
+      // the head has its own set by now, so it starts whether or not this engine has taken its copy
+      if (set_done_cycle[tap_set[t]] < 0)
+        fail($sformatf("pixel-tap %0d started at its deadline, cycle %0d, before the weight port took its set %0d",
+                       t, tap_deadline[t], tap_set[t]));
+      else
+        fail($sformatf("pixel-tap %0d started at its deadline, cycle %0d, %0d cycles after the weight port took its set %0d",
+                       t, tap_deadline[t], cycle - set_done_cycle[tap_set[t]], tap_set[t]));
+      tap_deadline[t] = 0;
+      return 1'b1;
+    end
     return !chance(chain_gap);
   endfunction
 
@@ -1217,10 +1328,10 @@ module dcn_engine_tb;
     end else if (!bench_head && chain_beat == 0 && raw_next < raw_total) begin
       beat = raw_beats[raw_next];
       raw_next++;
-    end else if (!bench_head && !chain_tail && (core_sampled_low || core_high_edges < 3)) begin
+    end else if (!bench_head && !row_mode && !chain_tail && (core_sampled_low || core_high_edges < 3)) begin
       // a follower drops these, since they reach its port register by edge r+2
       beat[69:68] = 2'b11;
-    end else if (!bench_head) begin
+    end else if (!bench_head && !row_west_reset) begin
       while (chain_beat == 0 && chain_tap < tap_total && tap_raw[chain_tap])
         chain_tap++;
       if (chain_beat > 0)
@@ -1233,8 +1344,12 @@ module dcn_engine_tb;
           $display("cycle %0d: chain in tap %0d beat %0d %h", cycle, chain_tap, chain_beat, beat);
         if (chain_beat == 0)
           chain_last_start = cycle;
+        if (row_discard && rst_n && chain_beat == 0 && core_high_edges >= 3)
+          row_passed = 1'b1;
         chain_beat++;
         if (chain_beat == tap_k[chain_tap]) begin
+          if (row_mode)
+            row_sent(chain_tap);
           chain_beat = 0;
           chain_tap++;
           if (chain_tail) begin
@@ -1311,6 +1426,8 @@ module dcn_engine_tb;
     if (!(psum_ready && psum_valid === 1'b1))
       return;
     psum_beats_total++;
+    if (row_discard)
+      return;
     while (psum_beat == 0 && psum_tap < tap_total && tap_dropped[psum_tap])
       psum_tap++;
     t = psum_tap;
@@ -1336,6 +1453,8 @@ module dcn_engine_tb;
     psum_beat++;
     if (psum_beat == TILES) begin
       psum_beat = 0;
+      if (row_mode)
+        row_psum_done(t);
       psum_tap++;
       if (stall_at_group_change && psum_tap < tap_total && tap_k[t] == 16 && tap_k[psum_tap] < 16)
         psum_block = 30;
@@ -2228,6 +2347,8 @@ module dcn_engine_tb;
       clear_status();
     end
 
+    // that pixel-tap began a run that is owed a set it never gets, so the row is reset as after any WEIGHT_INCOMPLETE
+    core_reset(8);
     follower_batches(2, 8, 27);
     wait_taps_done(20000, "follower after reset");
     check_status(3'b000, "follower after reset");
@@ -2713,6 +2834,438 @@ module dcn_engine_tb;
       $display("register reset apply: FAILED with %0d errors", errors);
   endtask
 
+  // row recovery, with the bench standing in for the engines west of the design and for the NPU
+  function automatic int row_new_set();
+    int set;
+    set = row_next_set;
+    row_next_set = (row_next_set + 1) % MAX_SETS;
+    fill_weight_set(set);
+    return set;
+  endfunction
+
+  function automatic void row_new_run(output int set, output int bank);
+    bank = take_bank();
+    set = row_new_set();
+  endfunction
+
+  // a group past the channel count gives a one-beat pixel-tap
+  task automatic row_add_taps(int count, int one_beat_percent, int set, int bank, int deadline = 0);
+    for (int i = 0; i < count; i++) begin
+      add_random_tap(chance(one_beat_percent) ? 1 : 0, bank, set);
+      tap_deadline[tap_total - 1] = deadline;
+    end
+  endtask
+
+  function automatic void row_queue_sets(int first);
+    for (int t = first; t < tap_total; t++)
+      if (t == first || tap_set[t] != tap_set[t - 1])
+        queue_weight_set(tap_set[t], tap_bank[t]);
+  endfunction
+
+  function automatic void row_job_begin();
+    row_base = tap_total;
+    for (int e = 0; e < ROW_ENGINES; e++) begin
+      row_kept[e] = tap_total;
+      row_drop[e] = 0;
+      row_count[e] = tap_total;
+    end
+    for (int q = 0; q < ROW_ENGINES - 1; q++)
+      row_done_total[q] = 0;
+  endfunction
+
+  task automatic row_reset(bit whole);
+    row_reset_whole = whole;
+    core_reset(8);
+    row_reset_whole = 1'b0;
+  endtask
+
+  // a reset of the whole row between jobs leaves both banks free
+  task automatic row_fresh();
+    row_reset(1'b1);
+    wq_total = 0;
+    wq_next = 0;
+    row_discard = 1'b0;
+    row_west_reset = 1'b0;
+    next_bank = 0;
+  endtask
+
+  // steps 3 to 5 after the row reset
+  task automatic row_restart(string what);
+    int first;
+    string held;
+    first = row_count[0];
+    for (int e = 1; e <= row_position; e++)
+      if (row_count[e] < first)
+        first = row_count[e];
+    held = "";
+    for (int e = 0; e <= row_position; e++) begin
+      row_kept[e] = row_count[e];
+      row_drop[e] = row_count[e] - first;
+      if (e < row_position)
+        row_west_drops += row_drop[e];
+      held = $sformatf("%s %0d", held, row_count[e] - row_base);
+    end
+    for (int q = 0; q < ROW_ENGINES - 1; q++)
+      row_done_total[q] = 0;
+    $display("%s: t0 at edge %0d, pixel-taps held from the head to the design:%s, restart from %0d of %0d", what,
+             row_t0, held, first - row_base, tap_total - row_base);
+    chain_tap = first;
+    chain_beat = 0;
+    chain_tail = 1'b0;
+    psum_tap = first;
+    psum_beat = 0;
+    // the reset emptied the weight port, so its queue starts again from the first entry
+    wq_total = 0;
+    wq_next = 0;
+    row_queue_sets(first);
+    row_west_reset = 1'b0;
+    row_discard = 1'b0;
+    row_recoveries++;
+  endtask
+
+  task automatic row_wait_sent(string what);
+    int start;
+    start = cycle;
+    while (chain_tap < tap_total || chain_beat != 0) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: the head sent %0d of %0d pixel-taps", what, chain_tap - row_base, tap_total - row_base));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic row_wait_started(int t, string what);
+    int start;
+    start = cycle;
+    while (chain_tap < t || (chain_tap == t && chain_beat == 0)) begin
+      @(posedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: pixel-tap %0d never started", what, t - row_base));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // returns at the edge that takes the set's last beat
+  task automatic row_wait_set(int set, string what);
+    int start;
+    start = cycle;
+    while (set_done_cycle[set] < 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: the weight port never took set %0d", what, set));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // the design keeps its hold raised, so only a first beat sampled from edge r+3, before the hold reached the head, passes
+  task automatic row_check_between(string what);
+    while (cycle < row_t0 + 6 * row_position + 4)
+      @(posedge clk);
+    check_status({1'b0, row_passed, 1'b0}, what);
+  endtask
+
+  task automatic row_wait_done(string what);
+    wait_taps_done(6000, what);
+    if (row_kept[row_position] != tap_total)
+      fail($sformatf("%s: sums of %0d of %0d pixel-taps kept", what, row_kept[row_position] - row_base, tap_total - row_base));
+    check_status(3'b000, what);
+  endtask
+
+  // late follower sets without a reset
+  task automatic row_late_sets();
+    int set [13];
+    int bank [13];
+    int x;
+    int sent;
+    psum_stall = 0;
+    chain_gap = 0;
+
+    // runs 1 to 3 reach banks whose sets are held at the port, and runs 1 and 2 end before theirs complete
+    row_fresh();
+    row_job_begin();
+    for (int r = 0; r < 6; r++)
+      row_new_run(set[r], bank[r]);
+    queue_weight_set(set[0], bank[0]);
+    row_add_taps(2, 0, set[0], bank[0]);
+    weight_limit = wq_total;
+    for (int r = 1; r < 6; r++)
+      queue_weight_set(set[r], bank[r]);
+    for (int r = 1; r < 4; r++) begin
+      row_add_taps(1, 0, set[r], bank[r]);
+      tap_force[tap_total - 1] = 1'b1;
+      tap_check[tap_total - 1] = 1'b0;
+      row_late_runs++;
+    end
+    row_wait_sent("late sets");
+    wait_cycles(8);
+    check_status(3'b010, "runs on banks whose sets are held at the port");
+    clear_status();
+    weight_limit = MAX_WEIGHT_BEATS;
+
+    // run 3 reads its set once it completes, and runs 4 and 5 read their own
+    row_add_taps(1, 0, set[3], bank[3], cycle + 700);
+    row_wait_sent("late sets, rest of run 3");
+    row_add_taps(1 + random_below(2), 0, set[4], bank[4], chain_last_start + 300);
+    row_wait_sent("late sets, run 4");
+    row_add_taps(1 + random_below(2), 0, set[5], bank[5], chain_last_start + 300);
+    row_wait_done("late sets");
+
+    // runs 6, 8 and 10 name bank 0 while it loads, so its count is lost and it stays free until the next reset
+    weight_limit = wq_total;
+    for (int r = 6; r < 13; r++) begin
+      row_new_run(set[r], bank[r]);
+      queue_weight_set(set[r], bank[r]);
+    end
+    for (int r = 6; r < 11; r++) begin
+      row_add_taps(1, 100, set[r], bank[r]);
+      tap_force[tap_total - 1] = 1'b1;
+      tap_check[tap_total - 1] = 1'b0;
+      row_late_runs++;
+    end
+    row_wait_sent("five late runs");
+    wait_cycles(8);
+    check_status(3'b010, "five runs on banks whose sets are held at the port");
+    clear_status();
+    weight_limit = MAX_WEIGHT_BEATS;
+    row_add_taps(1 + random_below(2), 0, set[11], bank[11], cycle + 1200);
+    row_wait_sent("run after a lost count, on the other bank");
+    wait_cycles(8);
+    check_status(3'b000, "run after a lost count, on the other bank");
+    row_add_taps(1, 0, set[12], bank[12], chain_last_start + 300);
+    tap_check[tap_total - 1] = 1'b0;
+    wait_taps_done(6000, "run on the bank whose count was lost");
+    check_status(3'b010, "run on the bank whose count was lost, with its set complete");
+    clear_status();
+
+    // a one-beat run entering at the edge at which its set's last beat pops, then one edge later
+    for (int offset = 0; offset < 2; offset++) begin
+      row_fresh();
+      row_job_begin();
+      for (int r = 0; r < 4; r++) begin
+        row_new_run(set[r], bank[r]);
+        queue_weight_set(set[r], bank[r]);
+      end
+      row_add_taps(1 + random_below(2), 0, set[0], bank[0]);
+      row_wait_sent("one-beat run, run before it");
+      if (set_done_cycle[set[1]] >= 0)
+        fail("one-beat run: its set was taken before the run could be timed");
+      x = tap_total;
+      row_add_taps(1, 100, set[1], bank[1]);
+      tap_raw[x] = 1'b1;
+      row_wait_set(set[1], "one-beat run");
+      // the last weight beat was taken at this edge, and pops two edges later
+      wait_cycles(offset);
+      raw_beats[raw_total++] = tap_beat(x, 0);
+      sent = cycle + 1;
+      wait_cycles(8);
+      check_status(offset == 0 ? 3'b010 : 3'b000,
+                   $sformatf("one-beat run entering %0d edges after the last beat of its set pops", offset));
+      if (offset == 0) begin
+        row_late_runs++;
+        clear_status();
+      end
+      row_add_taps(1 + random_below(2), 0, set[2], bank[2], sent + 300);
+      row_wait_sent("one-beat run, run after it");
+      row_add_taps(1 + random_below(2), 0, set[3], bank[3], chain_last_start + 300);
+      row_wait_done($sformatf("runs after a one-beat run %0d edges after its set", offset));
+    end
+
+    // a late one-beat run, then a one-beat run on the other bank entering at the edge the first run's set completes
+    row_fresh();
+    row_job_begin();
+    for (int r = 0; r < 5; r++) begin
+      row_new_run(set[r], bank[r]);
+      queue_weight_set(set[r], bank[r]);
+    end
+    row_add_taps(1 + random_below(2), 0, set[0], bank[0]);
+    row_wait_sent("late one-beat runs, run before them");
+    wait_cycles(16);
+    if (set_done_cycle[set[1]] >= 0)
+      fail("late one-beat runs: the first set was taken before the runs could be timed");
+    for (int r = 1; r < 3; r++) begin
+      x = tap_total;
+      row_add_taps(1, 100, set[r], bank[r]);
+      tap_raw[x] = 1'b1;
+      tap_check[x] = 1'b0;
+      row_late_runs++;
+      if (r == 2)
+        row_wait_set(set[1], "late one-beat runs");
+      raw_beats[raw_total++] = tap_beat(x, 0);
+    end
+    sent = cycle + 1;
+    wait_cycles(8);
+    check_status(3'b010, "late one-beat runs");
+    clear_status();
+    row_add_taps(1 + random_below(2), 0, set[3], bank[3], sent + 450);
+    row_wait_sent("late one-beat runs, run after them");
+    row_add_taps(1 + random_below(2), 0, set[4], bank[4], chain_last_start + 300);
+    row_wait_done("runs after late one-beat runs");
+  endtask
+
+  // follower 1 reset while the head issues the sixth pixel-tap of a run of seven
+  task automatic row_follower_reset();
+    int lengths [5];
+    int set;
+    int bank;
+    int first;
+    row_position = 1;
+    hold_delay = 6;
+    row_lag_min[0] = 0;
+    row_lag_max[0] = 12;
+    psum_stall = 10;
+    chain_gap = 5;
+    row_fresh();
+    row_job_begin();
+    first = tap_total;
+    lengths = '{7, 1, 2, 1 + random_below(4), 1 + random_below(4)};
+    for (int r = 0; r < 5; r++) begin
+      row_new_run(set, bank);
+      row_add_taps(lengths[r], 0, set, bank);
+    end
+    row_queue_sets(first);
+    row_wait_started(first + 5, "follower reset");
+    while (chain_tap == first + 5 && chain_beat < 4)
+      @(posedge clk);
+    if (chain_tap != first + 5)
+      fail("follower reset: the sixth pixel-tap was no longer being issued");
+    row_reset(1'b0);
+    row_check_between("follower reset, before the row reset");
+    row_reset(1'b1);
+    row_restart("follower reset");
+    row_wait_done("follower reset");
+  endtask
+
+  // follower 2 reset at random points of short runs
+  task automatic row_second_follower();
+    int set;
+    int bank;
+    int first;
+    int mode;
+    int start;
+    int aim;
+    string what;
+    row_position = 2;
+    hold_delay = 12;
+    row_lag_min[0] = 0;
+    row_lag_max[0] = 8;
+    row_fresh();
+    for (int i = 0; i < 8; i++) begin
+      what = $sformatf("second follower, reset %0d", i + 1);
+      // aim 1 has the design hold a pixel-tap more than follower 1, and aim 2 has the head start one at edge r+3
+      aim = i % 3;
+      // follower 1's sums are taken 12 edges late under aim 1
+      row_lag_min[1] = aim == 1 ? 12 : 0;
+      row_lag_max[1] = aim == 1 ? 12 : 20;
+      psum_stall = aim == 0 ? 10 : 0;
+      chain_gap = aim == 0 ? 5 : 0;
+      row_job_begin();
+      first = tap_total;
+      for (int r = 0; r < (aim == 0 ? 3 : 2); r++) begin
+        row_new_run(set, bank);
+        row_add_taps((r == 0 && aim == 2 ? 2 : 1) + random_below(3), 25, set, bank);
+      end
+      row_queue_sets(first);
+      if (aim == 1) begin
+        start = cycle;
+        while (!(row_kept[2] > first && row_kept[2] > row_kept_at(1, cycle + 1))) begin
+          @(posedge clk);
+          if (cycle - start > 3000) begin
+            fail($sformatf("%s: the design never held more pixel-taps than follower 1", what));
+            finish_bench();
+          end
+        end
+      end else if (aim == 2) begin
+        // the next pixel-tap of the run starts 16 edges after this one, which is edge r+3 of an 8-cycle reset
+        row_wait_started(first, what);
+        wait_cycles(4);
+      end else begin
+        row_wait_started(first + random_below(tap_total - first), what);
+        wait_cycles(random_below(24));
+      end
+      mode = aim == 2 ? 2 : random_below(3);
+      row_reset(mode == 0);
+      if (mode == 2) begin
+        row_check_between({what, ", before the row reset"});
+        if (row_passed)
+          row_passed_checks++;
+      end
+      if (mode != 0) begin
+        wait_cycles(random_below(3));
+        row_reset(1'b1);
+      end
+      row_restart(what);
+      row_wait_done(what);
+    end
+  endtask
+
+  // the head reset with the row a few edges after the first pixel-tap of a new run leaves it
+  task automatic row_head_resets();
+    int set;
+    int bank;
+    int first;
+    int second;
+    int left;
+    string what;
+    row_position = 1;
+    hold_delay = 6;
+    row_lag_min[0] = 0;
+    row_lag_max[0] = 12;
+    psum_stall = 10;
+    chain_gap = 0;
+    row_fresh();
+    for (int k = 18; k <= 23; k++) begin
+      what = $sformatf("head reset %0d edges into a run", k);
+      row_job_begin();
+      first = tap_total;
+      row_new_run(set, bank);
+      row_add_taps(1 + random_below(2), 25, set, bank);
+      second = tap_total;
+      row_new_run(set, bank);
+      row_add_taps(2 + random_below(3), 0, set, bank);
+      if (k % 2 == 1) begin
+        row_new_run(set, bank);
+        row_add_taps(1 + random_below(3), 25, set, bank);
+      end
+      row_queue_sets(first);
+      row_wait_started(second, what);
+      // the first beat left the head one edge before the design sampled it
+      left = chain_last_start - 1;
+      while (cycle < left + k - 1)
+        @(posedge clk);
+      row_reset(1'b1);
+      if (row_t0 != left + k)
+        fail($sformatf("%s: the reset began %0d edges after the beat left the head", what, row_t0 - left));
+      row_restart(what);
+      row_wait_done(what);
+    end
+  endtask
+
+  task automatic test_row_reset();
+    configure(1'b0, 20, 24, 16);
+    for (int e = 0; e < ROW_ENGINES; e++) begin
+      row_lag_min[e] = 0;
+      row_lag_max[e] = 0;
+    end
+    row_mode = 1'b1;
+    row_position = 1;
+    hold_delay = 6;
+    row_late_sets();
+    row_follower_reset();
+    row_second_follower();
+    row_head_resets();
+    if (row_engine_drops == 0)
+      fail("no recovery had the design return a pixel-tap the NPU already held");
+    if (row_west_drops == 0)
+      fail("no recovery had an emulated engine return a pixel-tap the NPU already held");
+    if (row_passed_checks == 0)
+      fail("no pixel-tap reached the design between its own reset and the row reset");
+    $display("row reset: %0d recoveries, %0d repeated pixel-taps dropped from the design, %0d from the emulated engines, %0d late runs",
+             row_recoveries, row_engine_drops, row_west_drops, row_late_runs);
+  endtask
+
   initial begin
     int unsigned seed;
     rst_n = 1'b0;
@@ -2803,6 +3356,7 @@ module dcn_engine_tb;
       "weight_banks": test_weight_banks();
       "follower_reset": test_follower_reset();
       "register_reset_apply": test_register_reset_apply();
+      "row_reset": test_row_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (psum_beats_total == 0 && test_name != "registers")
