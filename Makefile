@@ -4,8 +4,10 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS := 4
 OPENROAD ?= openroad
 
-# the release that the views carry as a property; 2.0 is a new base of 1.4's RTL
-RELEASE := 2.0
+# the release that the views carry as a property: 2.1 lays out the engine again with the
+# repaired weight loader, on the tile of 2.0, whose views keep their release
+RELEASE := 2.1
+TILE_RELEASE := 2.0
 RELEASE_VIEW := flow/common/release_view.py
 
 # Setup floor at SS: a metal fix with one spare gate driving 20 um of wire costs a path this

@@ -42,7 +42,7 @@ TILE_VIEW_INPUTS := $(TILE_ABSTRACT_INPUTS) $(TILE_SPEF) $(TILE_SDC_FILES) $(VIE
 tile-abstract: $(TILE_ABSTRACT)
 
 $(TILE_BUILD)/$(TILE).lef.stamp: $(TILE_ABSTRACT_INPUTS) flow/tile/pin_band.py $(RELEASE_VIEW) FORCE
-	@$(call stamp,$@,$(TILE_ABSTRACT_INPUTS) $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).def flow/tile/pin_band.py $(RELEASE_VIEW),$(LAYOUT_VERSION) $(THREADS) $(RELEASE))
+	@$(call stamp,$@,$(TILE_ABSTRACT_INPUTS) $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).def flow/tile/pin_band.py $(RELEASE_VIEW),$(LAYOUT_VERSION) $(THREADS) $(TILE_RELEASE))
 
 # the abstract, then the pin rows cleared of the obstruction that its writer merges over them
 $(TILE_BUILD)/$(TILE).lef: export IN_DB := $(TILE_ABSTRACT_DB)
@@ -50,11 +50,11 @@ $(TILE_BUILD)/$(TILE).lef: export ABSTRACT_LEF := $(TILE_BUILD)/$(TILE).abstract
 $(TILE_BUILD)/$(TILE).lef: $(TILE_BUILD)/$(TILE).lef.stamp
 	$(call layout,$(TILE_ABSTRACT_SCRIPT),$(TILE_BUILD)/$(TILE).lef.log)
 	python3 flow/tile/pin_band.py $(ABSTRACT_LEF) $(TILE_BUILD)/$(TILE_ABSTRACT_SOURCE).def --out $@
-	python3 $(RELEASE_VIEW) $@ --release $(RELEASE)
+	python3 $(RELEASE_VIEW) $@ --release $(TILE_RELEASE)
 
 $(addsuffix .stamp,$(TILE_ABSTRACT_LIBS)): $(TILE_BUILD)/$(TILE)_%.lib.stamp: $(TILE_VIEW_INPUTS) FORCE
 	@$(call stamp,$@,$(TILE_VIEW_INPUTS) $(RELEASE_VIEW),$(LAYOUT_VERSION) $(THREADS) $(call corner_liberty,$*) \
-	    $(TILE_VIEW_CONSTRAINTS) $(TILE_VIEW_LEFT_OUT) $(RELEASE))
+	    $(TILE_VIEW_CONSTRAINTS) $(TILE_VIEW_LEFT_OUT) $(TILE_RELEASE))
 
 $(TILE_BUILD)/$(TILE)_%.lib: export IN_DB := $(TILE_ABSTRACT_DB)
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_LIB = $@
@@ -65,7 +65,7 @@ $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_CONSTRAINTS = $(TILE_VIEW_CONSTRAIN
 $(TILE_BUILD)/$(TILE)_%.lib: export ABSTRACT_LEFT_OUT = $(TILE_VIEW_LEFT_OUT)
 $(TILE_ABSTRACT_LIBS): $(TILE_BUILD)/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE)_%.lib.stamp
 	LIBERTY_FILES="$(call corner_liberty,$*)" $(call layout,$(TILE_ABSTRACT_SCRIPT),$(TILE_BUILD)/$(TILE)_$*.lib.log)
-	python3 $(RELEASE_VIEW) $@ --release $(RELEASE)
+	python3 $(RELEASE_VIEW) $@ --release $(TILE_RELEASE)
 
 # $(call corner_liberty,CORNER) gives the kit's Liberty files at that corner
 TILE_SS_LIBERTY_FILES := $(LIBERTY_FILES)
