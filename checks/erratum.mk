@@ -3,7 +3,7 @@
 # the register-block reset that meets a load of the configuration copy, fixed after release 1.1;
 # the testbench run on the RTL passes and on release 1.1 fails with the reset values in ACTIVE
 ERRATUM_BUILD := $(CHECKS_BUILD)/erratum
-ERRATUM_PATCHES ?= eco/revision_1_4.patch eco/revision_1_3.patch eco/register_reset_1_2.patch
+ERRATUM_PATCHES ?= eco/release_2_1.patch eco/revision_1_4.patch eco/revision_1_3.patch eco/register_reset_1_2.patch
 ERRATUM_ARGS := +test=register_reset_apply +seed=23
 ERRATUM_RTL = $(sort $(wildcard rtl/*.v))
 ERRATUM_OLD := $(ERRATUM_BUILD)/release_1_1
