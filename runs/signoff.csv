@@ -1,18 +1,18 @@
 name,figure,value
 dcn_engine,bench_cycles,1416
 dcn_engine,bench_cycles_per_pixel_tap,16
-dcn_engine,cell_area_um2,3070.56
+dcn_engine,cell_area_um2,3134.86
 dcn_engine,core_area_um2,73895.4
 dcn_engine,die_area_um2,75381.8
 dcn_engine,excepted_endpoints,0
 dcn_engine,exceptions,3
-dcn_engine,hold_slack_ns,0.021119
+dcn_engine,hold_slack_ns,0.019902
 dcn_engine,period_ns,1
-dcn_engine,power_mw,88.64
-dcn_engine,setup_slack_ns,0.042176
-dcn_engine,synth_cells,13376
-dcn_engine,timed_endpoints,26623
-dcn_engine,wire_length_um,319035
+dcn_engine,power_mw,88.7797
+dcn_engine,setup_slack_ns,0.035844
+dcn_engine,synth_cells,13342
+dcn_engine,timed_endpoints,26656
+dcn_engine,wire_length_um,322369
 mac_tile,bench_cycles,1416
 mac_tile,bench_cycles_per_pixel_tap,16
 mac_tile,cell_area_um2,2183.5
