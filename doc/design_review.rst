@@ -12,7 +12,8 @@ registers left it at 29 edges. A reading of release 1.1 against the
 interface specification found case 11, and readings of the sign-off method
 of releases 1.2 and 1.3 found cases 12 to 14. A review of the plan of release
 2.0, a new base of release 1.4's RTL laid out again for less power, found R17
-to R21. Every fix below is part of the specification. Tests are runs of the engine testbench, and runs are steps of
+to R21, and a reading of 2.0's weight banks against a reset of one engine in
+a running row found case 15. Every fix below is part of the specification. Tests are runs of the engine testbench, and runs are steps of
 the flow.
 
 .. list-table::
@@ -302,3 +303,19 @@ the flow.
        carry the release as a property.
      - ``make views-unchanged`` against 1.4's views rebuilt from their
        commit, with a renamed macro among its faults.
+   * - 15
+     - A follower beat that reached a bank whose set was still loading left
+       the bank FREE, so the set became LOADED when it completed and the next
+       run on that bank read it. Every later run in that follower then read
+       the set of the run before it, with no error bit. A late set caused it,
+       and so did the recovery after a reset of one engine, in which the set
+       to offer first depended on the hold and on the beats on the chain,
+       which the NPU cannot see. After a head reset, pixel-taps sent again
+       met followers whose banks had moved on. Found in release 2.0.
+     - serious
+     - Each bank counts the runs that named it while it was FREE, and a set
+       that completes goes to the oldest of them (release 2.1, ID
+       0x44434E05). After a reset of one engine the NPU resets the row and
+       restarts from the smallest count of complete pixel-taps, keeping one
+       set of sums for every pixel-tap.
+     - Test row_reset, which fails on the weight loader of release 2.0.

@@ -251,9 +251,9 @@ The followers cannot stall the chain, so their weights must keep up with the
 head. The NPU offers each follower's sets without a gap and within the bound
 that the interface specification (section Weights) sets against the head's
 matching set. Starting all four streams in the same cycle meets the bound. A
-set that arrives late in a follower sets ``WEIGHT_INCOMPLETE`` there, and
-that follower's sums of the affected pixel-taps are wrong and must be
-discarded.
+set that arrives late in a follower sets ``WEIGHT_INCOMPLETE`` there. The
+pixel-taps that start in that follower before the set completes have wrong
+sums, later runs read their own sets, and the NPU recovers as under Resets.
 
 Hold chain
 ==========
@@ -296,17 +296,44 @@ neighbor engines handle a reset of their neighbor by themselves.
 
 An engine can be reset alone while the row runs. It raises its hold, so the
 head stops issuing, and drives its chain output invalid until the next
-pixel-tap starts. The pixel-taps in flight through it are lost there. The
-engines east of it discard the ones they had started and set FRAME_ERROR,
-and a pixel-tap that reaches it before its weights are loaded again sets
-WEIGHT_INCOMPLETE. No wrong sum is returned without one of these bits. The
-engines west of it lose nothing.
+pixel-tap starts. After the reset it reloads its configuration from its
+shadows, so it keeps its mode, and keeps its hold raised until that is done
+and one weight set has completed. The pixel-taps in flight through it are
+lost there. The engines east of it discard the ones they had started and set
+FRAME_ERROR, but a pixel-tap that passed it whole during the reset is lost
+to them without a bit, and with it, if it was a run of its own, their step
+through the sets. Which pixel-tap each engine takes first after the reset
+depends on the hold and on the beats on the chain, which the NPU cannot see.
+The NPU therefore brings the whole row back in step, in these steps, which
+depend only on what it sees at its own ports:
 
-After the reset the engine reloads its configuration from its shadows, so it
-keeps its mode, and keeps its hold raised until that is done and one weight
-set has been loaded. The NPU then offers it the sets for the banks that the
-head will use next, in order, and recomputes the pixel-taps that were in
-flight when the reset began.
+1. Let edge t0 be the first edge at which it drives ``rst_n`` of that engine
+   low. For each engine e of the row it notes c_e, the number of pixel-taps
+   whose 16 partial-sum beats it took from e before edge t0, and keeps those
+   sums, which are right. It drops every partial-sum beat that it takes from
+   any engine at edge t0 or later until the resets of step 2 begin, and the
+   beats of a pixel-tap that was only partly taken before t0.
+2. It asserts ``rst_n`` of every engine of the row, the first one included,
+   in the same cycles for at least 8 cycles. This may be the first reset
+   itself, made a reset of the row. Each engine reloads its configuration,
+   marks both weight banks FREE and clears its sticky STATUS bits, and the
+   chain carries no beat from before.
+3. Let P be the smallest c_e, counting pixel-taps from 0 in the order of the
+   descriptors. The NPU offers every engine, in order, the set of the run
+   that holds pixel-tap P, and then the set of each later run, under the
+   rules of the interface specification (section Weights) for the head and
+   the followers.
+4. It offers the head the descriptors of pixel-taps P, P+1 and on, in their
+   order and with their banks, and answers the gather requests as usual.
+5. From engine e it drops the sums of the first c_e - P pixel-taps that the
+   engine returns after the reset, which it kept in step 1, and keeps every
+   later one. Every engine has then given exactly one set of right sums for
+   every pixel-tap.
+
+A ``WEIGHT_INCOMPLETE`` or ``FRAME_ERROR`` after step 2 means that one of
+the guarantees below was broken. The NPU then recovers in the same steps,
+with t0 the execution edge of the last read of that engine's STATUS that
+showed neither bit, and the row reset of step 2 at any later edge.
 
 Scan
 ====
@@ -389,6 +416,11 @@ Errata
        ``chain_hold_in`` of 19 fF, over its driver's limit of 0.32 ns
      - ID 0x44434E01 to 0x44434E03
      - release 1.4, ID 0x44434E04
+   * - A follower beat that reaches a bank whose set is still loading
+       leaves that set to the next run on the bank, which then reads the
+       set of the run before it without an error bit
+     - ID 0x44434E01 to 0x44434E04 (releases 1.0 to 2.0)
+     - release 2.1, ID 0x44434E05
 
 The apply request crosses between the clocks as a pair of toggles, one in
 the register block and one in the core (specification, Configuration). In
@@ -445,6 +477,34 @@ with the slow edge in the abutment check (+275.6 ps and +93.2 ps), so no
 wrong value is expected. Release 1.4 drives the pin from a spare BUFx2, made
 in metal only on the base layers of 1.1, and its constraints load the pin
 with the neighbor's 19 fF.
+
+In parts up to ID 0x44434E04 the weight loader leaves a bank FREE when a
+beat names it before its set is complete, and sets ``WEIGHT_INCOMPLETE``.
+When the set completes, the bank becomes LOADED as if no run had used it,
+and the next run on that bank reads it. From then on every run on that bank
+in that follower reads the set of the run before it, and the last set
+offered never loads, while STATUS shows no new error. A late follower set
+causes it, and so did the recovery of earlier notes after a reset of one
+engine, which offered that engine the sets for the banks that the head would
+use next. Software for those parts recovers from every ``WEIGHT_INCOMPLETE``
+and every reset of one engine by the steps under Resets, whose row reset
+marks every bank FREE, and reads REVISION to tell the parts apart. Parts
+with ID 0x44434E05 count such a beat as a use of the bank (specification,
+Weight banks), so a late set costs only the pixel-taps that start before it
+completes.
+
+Release 2.1
+===========
+
+Release 2.1 repairs the weight loader (Errata) and reads ID 0x44434E05. Its
+engine is laid out anew from the repaired RTL, on the tile of release 2.0,
+whose layout and views are unchanged, and its pins, their shapes, layers and
+order and its outline are 2.0's. The engine's LEF and
+Liberty views carry the property ``release`` with the value "2.1", and the
+tile's keep "2.0". The chain inputs are at most 1.70 fF in its views,
+against the 4 fF that the neighbour's outputs are loaded with. The NPU's
+recovery after a reset of one engine is the one under Resets for every
+part.
 
 Release 2.0
 ===========
@@ -514,6 +574,8 @@ What the NPU guarantees
 * A new configuration is applied only while the row is drained.
 * Resets keep the minimum lengths and the power-up overlap of the interface
   specification, and the NPU resets its port ends with them.
+* A reset of one engine in a running row, and any ``WEIGHT_INCOMPLETE`` or
+  ``FRAME_ERROR``, is followed by the recovery under Resets.
 * ``clk`` reaches the ``clk`` pins of all four engines at the same time.
 * Every engine is fed from a bump array at least as dense as the one under
   Power.

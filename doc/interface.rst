@@ -435,10 +435,13 @@ beats into an 8-entry queue and writes a set only into a bank that is free.
   order, so every set behind it waits too. ``weight_ready`` falls when the
   queue is full.
 * A bank becomes free when a beat that names the other bank enters the
-  engine after this bank has been used. Every run of pixel-taps on one bank
-  therefore needs its own set, the sets are offered in the order of the runs
-  they serve, and consecutive sets alternate banks. A set offered out of that
-  order can block the queue for good.
+  engine after this bank has been used. A run whose beats reach the bank
+  before its set is complete has used that set too: the set is read by the
+  rest of the run once it completes, or freed at once if the run has ended.
+  Every run of pixel-taps on one bank therefore needs its own set, the sets
+  are offered in the order of the runs they serve, and consecutive sets
+  alternate banks. A set offered out of that order can block the queue for
+  good.
 * If ``weight_last`` comes on any beat other than beat
   ``16 * WEIGHT_BEATS - 1`` of the set, or that beat comes without it,
   ``WEIGHT_LENGTH`` is set once for the set. The set is taken as complete
@@ -459,9 +462,11 @@ on each follower's weight port:
   beat of the head's matching set is offered.
 
 If a follower's set is not complete when a beat naming its bank enters the
-follower, ``WEIGHT_INCOMPLETE`` is set and the pixel-taps read stale weights
-in the tiles whose rows were not yet written. The NPU then discards the
-partial sums of that follower from those pixel-taps.
+follower, ``WEIGHT_INCOMPLETE`` is set and the pixel-taps that start before
+the set completes read stale weights in the tiles whose rows were not yet
+written. Later runs read their own sets. The bits of STATUS do not tell
+which pixel-taps were affected, so the NPU recovers as after a reset
+(integration notes, Resets).
 
 Partial sums
 ------------
@@ -782,13 +787,16 @@ Where requests meet
      - The first beat of the set pops at that same edge.
    * - Beat naming a bank enters a follower at the edge at which the last
        beat of that bank's set pops
-     - ``WEIGHT_INCOMPLETE`` is set and the bank becomes LOADED, not IN_USE.
-       The set must be complete one edge earlier, because its last row would
-       be stored after the beat reads it.
+     - ``WEIGHT_INCOMPLETE`` is set and the bank becomes IN_USE, because the
+       run has used the set. The set must be complete one edge earlier,
+       because its last row would be stored after the beat reads it.
    * - Head descriptor for a bank whose set is not complete
      - The head waits until the set is complete. No error.
    * - Follower beat for a bank whose set is not complete
-     - ``WEIGHT_INCOMPLETE`` is set. The pixel-tap reads stale weights.
+     - ``WEIGHT_INCOMPLETE`` is set. The pixel-tap reads stale weights. The
+       run has used the set: once the set completes, the rest of the run
+       reads it, or, if a beat naming the other bank has entered since, the
+       bank is freed for the next set.
    * - Hold rises while beats are in flight on the chain
      - The beats arrive and are computed. Their results are queued and sent.
    * - Partial-sum stall at the change from a full channel group to a short
@@ -884,7 +892,7 @@ complete at edge 1 and is then lost.
        FRAME_ERROR.
    * - ``chain_hold_out``
      - 1 from edge 1.
-     - 1 until CONFIG_LOADED is 1 and one weight set has become LOADED, and
+     - 1 until CONFIG_LOADED is 1 and one weight set has completed, and
        then follows ``chain_hold_in`` and the tiles. With a 128-beat set
        taken from edge r+4 without a gap, it can fall at edge r+134 at the
        earliest.

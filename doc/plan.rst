@@ -449,8 +449,8 @@ samples ``chain_hold_in``. ``hold_local_q`` at the centre samples the OR of
 the sixteen ``res_hold`` flags. ``hold_out_q`` at the west end takes the OR of
 those two and of the startup condition, and drives ``chain_hold_out``.
 ``hold_out_q`` is set by the core reset, and the startup condition keeps it
-set until the configuration copy is loaded and a first weight set has become
-LOADED. The hold therefore passes two registers in every engine on its way
+set until the configuration copy is loaded and a first weight set has
+completed. The hold therefore passes two registers in every engine on its way
 west, and one more from a tile flag to the engine's own ``hold_out_q``.
 
 The head's builder reads ``hold_out_q`` directly. While it is 1 no beat enters
@@ -567,7 +567,13 @@ Weight beats pass the weight port register into an 8-entry weight queue in
 the spine. The bank is taken from every beat. The loader
 counts an index from 0 to ``16 * WEIGHT_BEATS - 1`` over the beats it pops,
 which gives the tile (index / WEIGHT_BEATS) and the row (index mod
-WEIGHT_BEATS) of each write, and keeps a state for each bank:
+WEIGHT_BEATS) of each write. For each bank it keeps a state and an owed
+count, the number of runs that have named the bank while it was FREE and
+whose set has not yet completed (0 to 2, or 3 once the count is lost). It
+also keeps the bank of the last valid beat that entered ``op_s1`` since the
+core reset, which is the bank of the current run. A run that reaches a bank
+before its set is complete has used that set, so the set is never kept for a
+later run.
 
 .. list-table::
    :header-rows: 1
@@ -576,9 +582,13 @@ WEIGHT_BEATS) of each write, and keeps a state for each bank:
    * - State
      - Meaning and transitions
    * - FREE
-     - The bank may be written. Reset value. A set for this bank pops from
-       the queue, one beat per cycle. The bank becomes LOADED when the last
-       beat of the set pops.
+     - The bank may be written. Reset value, with an owed count of 0. A set
+       for this bank pops from the queue, one beat per cycle. When its last
+       beat pops, the bank becomes LOADED if it owes no set. If it owes one,
+       the set belongs to the oldest run that it is owed to and the count
+       falls by one: the bank becomes IN_USE if that run is the current run
+       and no beat naming the other bank enters ``op_s1`` at that edge, and
+       stays FREE otherwise, because that run has ended.
    * - LOADED
      - A complete set that no beat has used yet. Becomes IN_USE when a valid
        beat naming this bank enters ``op_s1``.
@@ -586,17 +596,29 @@ WEIGHT_BEATS) of each write, and keeps a state for each bank:
      - Pixel-taps are reading the bank. Becomes FREE when a valid beat naming
        the other bank enters ``op_s1``.
 
+A valid beat that names a FREE bank as it enters ``op_s1`` sets
+``WEIGHT_INCOMPLETE``, and adds one to the bank's owed count if the bank
+owes nothing or the beat starts a run (no valid beat since the core reset,
+or the last one named the other bank). A later beat of a run that is
+already counted adds nothing. A count at 2 that would rise becomes 3: the
+bank then stays FREE until the next core reset, so that every beat naming it
+sets ``WEIGHT_INCOMPLETE``, and the sets for it still pop from the queue.
+
 When several transitions meet at one edge, the pop of a set's last beat
-wins. A bank whose last beat pops at the edge at which a beat naming it
-enters ``op_s1`` becomes LOADED, not IN_USE, and the beat sets
-``WEIGHT_INCOMPLETE``. The next beat that names the bank moves it to IN_USE.
+wins over a beat that names the bank. A bank that owes no set and whose last
+beat pops at the edge at which a beat naming it enters ``op_s1`` becomes
+IN_USE, and the beat sets ``WEIGHT_INCOMPLETE``. A bank that owes a set to an
+ended run, and whose last beat pops at the edge at which a beat starts a new
+run on it, stays FREE and keeps its count: the set goes to the ended run and
+the new run is owed the next one.
 
 Only the queue head can pop, and it pops only into a FREE bank, or into one
 that becomes FREE at that edge. A set for a bank that is LOADED or IN_USE
 therefore waits in the queue and never overwrites a set that is unread or
 still read. Sets behind it wait too, because the queue keeps its order. A set
 for a bank drains only after that bank has been used and the other bank has
-since been entered.
+since been entered. The sets for a bank pop in the order of the runs on it,
+so an owed set is always the next one for that bank in the queue.
 
 Equal write and read latency
 ----------------------------
@@ -613,8 +635,8 @@ tiles.
   bank enters ``op_s1`` is stored in every tile at least one cycle after the
   last read of its bank there. This holds even when the last pixel-tap on the
   old bank had one beat.
-* A beat that names a bank enters ``op_s1`` at least one edge after the bank
-  became LOADED. In every tile the last write is then stored no later than
+* A beat that names a bank enters ``op_s1`` at least one edge after the
+  bank's set completed. In every tile the last write is then stored no later than
   the edge at which that beat enters ``op_q``, so the beat reads the new
   weights. The margin is zero, which is why a set must be complete when the
   first beat that names it enters ``op_s1``.
@@ -628,8 +650,8 @@ Set ready
 
 The head starts a pixel-tap only when ``set_ready`` of its bank is 1. The flag
 is a register. It is set at an edge when, in the cycle before it, the bank
-was LOADED or IN_USE, or the bank was FREE, the beat at the head of the
-weight queue named it, and one of these held:
+was LOADED or IN_USE, or the bank was FREE and owed no set, the beat at the
+head of the weight queue named it, and one of these held:
 
 * the head beat has ``weight_last``, or
 * the head beat's index is ``16 * WEIGHT_BEATS - 2`` (126 at OC = 4) or more,
@@ -697,8 +719,11 @@ Errors
 ``WEIGHT_INCOMPLETE`` is set when a valid beat naming a bank enters
 ``op_s1`` while that bank is FREE, including the edge at which the bank's
 last beat pops. With sets of the right length it cannot occur in the head,
-which waits for ``set_ready``. In a follower it means the set arrived late
-and the pixel-tap reads stale weights.
+which waits for ``set_ready``. In a follower it means the set arrived late:
+every pixel-tap of the run whose first beat enters before the set has
+completed reads stale weights. The run has
+used the set all the same (Weight banks), so later runs read their own
+sets.
 
 ``WEIGHT_LENGTH`` is set once per faulty set, in one of two ways:
 
@@ -709,9 +734,9 @@ and the pixel-tap reads stale weights.
   without being written up to and including the next beat with
   ``weight_last``, which ends the set without a second error.
 
-Either way the bank becomes LOADED when the beat with ``weight_last`` pops,
-and the index restarts at 0. The error bits are one-cycle pulses into the
-sticky STATUS bits, which show them from the edge after the pulse. The
+Either way the set completes when the beat with ``weight_last`` pops, and
+the index restarts at 0. The error bits are one-cycle pulses into the sticky
+STATUS bits, which show them from the edge after the pulse. The
 ``WEIGHT_INCOMPLETE`` pulse is registered at the edge at which the beat
 enters ``op_s1``, and the ``WEIGHT_LENGTH`` pulse at the edge at which the
 beat pops. ``FRAME_ERROR`` takes the OR of the tiles' ``frame_error`` pulses.
@@ -928,7 +953,7 @@ partial-sum output is already in reset. A core reset drives the chain
 output invalid, raises ``chain_hold_out``, drops ``psum_valid`` and every
 core ready, and marks both weight banks FREE. After it the engine keeps its
 hold raised until the configuration copy has been reloaded and one weight
-set has become LOADED. What each port shows during and after each reset is
+set has completed. What each port shows during and after each reset is
 given in the interface specification.
 
 Minimum length
@@ -1767,8 +1792,8 @@ the clock tree.
 Candidates for a later RTL
 --------------------------
 
-These need the RTL to change, so release 2.0 leaves them. The gains are for
-the workload, from the 1.4 breakdown.
+These change the RTL beyond the weight loader's repair, so releases 2.0 and
+2.1 leave them. The gains are for the workload, from the 1.4 breakdown.
 
 .. list-table::
    :header-rows: 1
