@@ -741,10 +741,15 @@ and the NPU's check cannot rely on the engine's side of a pin.
 What was not checked
 ====================
 
-* DRC draws of release 2.0 cover all 45 of the tile's windows and 747 of the engine's 800,
-  all 138 with a top-level cell or a chain pin among them; the other 53 hold taps, fillers,
-  wiring and the tiles' own layout (``runs/16_release_2_0.rst`` lists them). Its Liberty views were compared with 1.4's only through the model checks and the
-  abutment check.
+* DRC draws of release 2.1 cover 520 of the engine's 800 windows, every spine window and 134
+  of the 135 with a top-level cell or a chain pin, and the platform's deck stood in on the
+  last of those; the other 280 hold taps, fillers, wiring and the tiles' own layout
+  (``runs/17_release_2_1.rst`` lists them). The tile is 2.0's, whose draws covered all 45 of
+  its windows. The Liberty views of 2.0 and 2.1 were compared with 1.4's only through the
+  model checks and the abutment check.
+* The recovery after a reset of one engine (Resets) was simulated with one engine and a
+  testbench standing in for the other engines and for the NPU; a row of engines was not
+  simulated.
 * In the tile, the data ports' cells stand where placement puts them, up to 29.1 um from
   their pins; the scan ports' stand at their pins. The tile's views hold that wire, and the
   engine's flat check times each tile input at its slew in the engine.

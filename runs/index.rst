@@ -164,3 +164,12 @@ what was run, what failed and what changed next.
      - 1
      - 0 tile in 45 of 45 windows; engine 0 in 747 of 800 windows
      - 2,184 tile, 3,071 engine
+   * - `17_release_2_1 <17_release_2_1.rst>`_
+     - dcn_engine
+     - weight loader repaired (ID 0x44434E05), engine laid out anew on the tile of 2.0, SIGNOFF PASS at both levels, release run
+     - +35.8 engine
+     - 0
+     - +19.9 engine (FF)
+     - 2
+     - 0; engine 520 of 800 windows, 134 of the 135 with a top-level cell or a chain pin
+     - 3,135 engine
