@@ -741,9 +741,9 @@ and the NPU's check cannot rely on the engine's side of a pin.
 What was not checked
 ====================
 
-* DRC draws of release 2.1 cover 520 of the engine's 800 windows, every spine window and 134
-  of the 135 with a top-level cell or a chain pin, and the platform's deck stood in on the
-  last of those; the other 280 hold taps, fillers, wiring and the tiles' own layout
+* DRC draws of release 2.1 cover 588 of the engine's 800 windows, every spine window and
+  all 135 with a top-level cell or a chain pin; the other 212 hold taps, fillers, wiring and
+  the tiles' own layout
   (``runs/17_release_2_1.rst`` lists them). The tile is 2.0's, whose draws covered all 45 of
   its windows. The Liberty views of 2.0 and 2.1 were compared with 1.4's only through the
   model checks and the abutment check.

@@ -192,7 +192,7 @@ DRC
 The tile's layout is 2.0's, whose draws checked all 45 of its windows (``runs/16_release_2_0.rst``);
 its sign-off draw here passed too. The engine is new, so its windows were drawn again: the
 sign-off run and ``signoff run signoff/dcn_engine.toml --only drc --seed N -j 4`` for N = 2
-to 10, each with its own ``--out``, all with 0 markers. ``make drc-coverage-engine`` counts
+to 13, each with its own ``--out``, all with 0 markers. ``make drc-coverage-engine`` counts
 what they checked:
 
 .. code-block:: text
@@ -208,30 +208,32 @@ what they checked:
    build/signoff_drc/dcn_engine_seed8               pass        0   75191    33.1     160    31
    build/signoff_drc/dcn_engine_seed9               pass        0   75624    33.3     160    17
    build/signoff_drc/dcn_engine_seed10              pass        0   75639    33.2     160    27
-   covered 520 of 800 windows (65.0%)
+   build/signoff_drc/dcn_engine_seed11              pass        0   77089    29.4     160    26
+   build/signoff_drc/dcn_engine_seed12              pass        0   78061    29.3     160    25
+   build/signoff_drc/dcn_engine_seed13              pass        0   75437    29.5     160    17
+   covered 588 of 800 windows (73.5%)
    each clip holds at least 74% of its gates in the window it is placed on
    
    region     windows covered not covered
    spine           80      80           0
-   channel        252     167          85
-   edge            84      46          38
-   over_tile      384     227         157
-   total          800     520         280
+   channel        252     184          68
+   edge            84      60          24
+   over_tile      384     264         120
+   total          800     588         212
    
-   windows with a top-level cell (taps and fillers not counted) or a chain pin: 135, covered 134
+   windows with a top-level cell (taps and fillers not counted) or a chain pin: 135, covered 135
    windows with a chain pin: 4, covered 4
 
-The one window with a top-level cell that no draw took, (5, 6) in the west channel, holds one
-cell. The platform's deck, cut with a 1 um margin (``make drc-stand-in-engine``), found no
-marker there outside the stock rules of the passing draws:
+After the draws up to seed 10, one window with a top-level cell, (5, 6) in the west channel
+with one cell, was left. The platform's deck, cut with a 1 um margin (``make
+drc-stand-in-engine``), found no marker there outside the stock rules of those ten passing
+draws, and the draws of seeds 11 to 13 then took it too:
 
 .. code-block:: text
 
-   deck /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc, margin 1.0 um
-   
    window                  x um              y um  markers in margin  stock judged seconds
    ( 5,  6)     49.154-  58.984   57.510-  67.095     2164      1646    518      0      56
-   
+
    drc stand-in: PASS, 1 windows, no marker of a rule outside the stock rules
 
 The windows that no draw checked:
@@ -240,37 +242,31 @@ The windows that no draw checked:
 
    unchecked windows by region, as (column, row) from the south-west corner:
      spine (0): none
-     channel (85): (5,1) (9,1) (10,1) (14,1) (20,1) (25,1) (29,1) (34,1) (25,2) (29,2) (30,2)
-         (35,2) (9,3) (15,3) (19,3) (35,3) (15,4) (19,4) (20,4) (25,4) (30,4) (4,5) (5,5)
-         (14,5) (25,5) (29,5) (30,5) (34,5) (35,5) (5,6) (9,6) (10,6) (20,6) (29,6) (34,6)
-         (35,6) (9,7) (24,7) (20,11) (10,12) (19,12) (29,12) (30,12) (5,13) (15,13) (35,13)
-         (4,14) (5,14) (19,14) (24,14) (29,14) (34,14) (35,14) (9,15) (10,15) (29,15) (30,15)
-         (34,15) (4,16) (5,16) (19,16) (20,16) (25,16) (35,16) (4,17) (14,17) (20,17) (24,17)
-         (25,17) (30,17) (35,17) (5,18) (9,18) (19,18) (24,18) (25,18) (29,18) (30,18) (34,18)
-         (35,18) (5,19) (10,19) (14,19) (34,19) (35,19)
-     edge (38): (6,0) (16,0) (18,0) (21,0) (26,0) (32,0) (33,0) (37,0) (38,0) (39,1) (39,2)
-         (39,4) (0,5) (0,8) (39,11) (0,12) (39,12) (0,14) (39,14) (39,15) (0,17) (0,18) (1,19)
-         (2,19) (3,19) (6,19) (7,19) (8,19) (11,19) (12,19) (17,19) (22,19) (23,19) (28,19)
-         (32,19) (36,19) (37,19) (38,19)
-     over_tile (157): (6,1) (18,1) (27,1) (31,1) (32,1) (33,1) (36,1) (6,2) (16,2) (21,2)
-         (22,2) (28,2) (32,2) (2,3) (3,3) (8,3) (12,3) (13,3) (16,3) (18,3) (27,3) (31,3)
-         (32,3) (2,4) (7,4) (8,4) (12,4) (16,4) (17,4) (18,4) (28,4) (32,4) (33,4) (1,5) (6,5)
-         (7,5) (8,5) (13,5) (18,5) (23,5) (31,5) (32,5) (36,5) (38,5) (2,6) (3,6) (12,6) (13,6)
-         (16,6) (18,6) (23,6) (27,6) (28,6) (32,6) (37,6) (38,6) (2,7) (3,7) (8,7) (11,7)
-         (16,7) (17,7) (26,7) (27,7) (28,7) (33,7) (37,7) (1,8) (3,8) (8,8) (21,8) (23,8)
-         (26,8) (31,8) (36,8) (1,11) (3,11) (13,11) (16,11) (17,11) (18,11) (23,11) (31,11)
-         (33,11) (37,11) (38,11) (12,12) (13,12) (18,12) (26,12) (27,12) (28,12) (33,12) (2,13)
-         (8,13) (17,13) (18,13) (23,13) (26,13) (28,13) (33,13) (37,13) (38,13) (1,14) (2,14)
-         (3,14) (7,14) (11,14) (12,14) (13,14) (23,14) (26,14) (37,14) (38,14) (1,15) (2,15)
-         (7,15) (8,15) (11,15) (12,15) (16,15) (21,15) (22,15) (23,15) (12,16) (13,16) (21,16)
-         (22,16) (26,16) (31,16) (36,16) (37,16) (38,16) (1,17) (7,17) (12,17) (13,17) (17,17)
-         (18,17) (22,17) (23,17) (26,17) (27,17) (32,17) (36,17) (37,17) (3,18) (6,18) (7,18)
-         (11,18) (13,18) (23,18) (27,18) (28,18) (31,18) (33,18) (36,18)
+     channel (68): (9,1) (14,1) (20,1) (25,1) (29,1) (34,1) (25,2) (29,2) (30,2) (35,2) (15,3)
+         (19,3) (35,3) (15,4) (19,4) (20,4) (25,4) (4,5) (5,5) (14,5) (25,5) (29,5) (30,5)
+         (35,5) (9,6) (10,6) (20,6) (34,6) (35,6) (9,7) (24,7) (19,12) (5,13) (35,13) (4,14)
+         (5,14) (19,14) (29,14) (34,14) (35,14) (9,15) (29,15) (30,15) (34,15) (4,16) (5,16)
+         (19,16) (35,16) (4,17) (14,17) (20,17) (24,17) (25,17) (30,17) (5,18) (9,18) (19,18)
+         (24,18) (25,18) (29,18) (30,18) (34,18) (35,18) (5,19) (10,19) (14,19) (34,19) (35,19)
+     edge (24): (16,0) (21,0) (33,0) (37,0) (38,0) (39,1) (39,2) (39,4) (0,5) (39,11) (0,12)
+         (0,14) (39,15) (0,17) (0,18) (2,19) (3,19) (7,19) (8,19) (12,19) (28,19) (32,19)
+         (36,19) (37,19)
+     over_tile (120): (6,1) (18,1) (27,1) (31,1) (32,1) (33,1) (6,2) (16,2) (21,2) (22,2)
+         (28,2) (32,2) (2,3) (3,3) (12,3) (13,3) (16,3) (18,3) (27,3) (31,3) (32,3) (2,4) (7,4)
+         (16,4) (17,4) (18,4) (28,4) (33,4) (1,5) (6,5) (7,5) (13,5) (23,5) (32,5) (38,5) (2,6)
+         (3,6) (12,6) (13,6) (16,6) (18,6) (27,6) (28,6) (32,6) (38,6) (2,7) (3,7) (8,7) (11,7)
+         (16,7) (17,7) (26,7) (28,7) (33,7) (37,7) (1,8) (21,8) (31,8) (36,8) (1,11) (3,11)
+         (16,11) (17,11) (37,11) (38,11) (13,12) (26,12) (27,12) (33,12) (2,13) (18,13) (23,13)
+         (26,13) (28,13) (33,13) (37,13) (38,13) (1,14) (2,14) (3,14) (7,14) (11,14) (12,14)
+         (13,14) (23,14) (26,14) (1,15) (2,15) (7,15) (11,15) (12,15) (16,15) (22,15) (23,15)
+         (12,16) (13,16) (21,16) (31,16) (36,16) (37,16) (38,16) (7,17) (12,17) (13,17) (22,17)
+         (23,17) (26,17) (27,17) (32,17) (36,17) (37,17) (3,18) (6,18) (11,18) (13,18) (23,18)
+         (27,18) (28,18) (33,18) (36,18)
 
 What was not run
 ================
 
-* DRC draws of 280 engine windows (above). The tile's 45 windows were drawn on 2.0.
+* DRC draws of 212 engine windows (above). The tile's 45 windows were drawn on 2.0.
 * A simulation of a row of engines: the recovery was simulated with one engine, the
   testbench standing in for the others and for the NPU. Its parts with a reset pass on the
   weight loader of 2.0 too, because the row reset clears every bank.

@@ -171,5 +171,5 @@ what was run, what failed and what changed next.
      - 0
      - +19.9 engine (FF)
      - 2
-     - 0; engine 520 of 800 windows, 134 of the 135 with a top-level cell or a chain pin
+     - 0; engine 588 of 800 windows, all 135 with a top-level cell or a chain pin
      - 3,135 engine
