@@ -253,7 +253,9 @@ that the interface specification (section Weights) sets against the head's
 matching set. Starting all four streams in the same cycle meets the bound. A
 set that arrives late in a follower sets ``WEIGHT_INCOMPLETE`` there. The
 pixel-taps that start in that follower before the set completes have wrong
-sums, later runs read their own sets, and the NPU recovers as under Resets.
+sums, later runs read their own sets unless the bank's count is lost
+(interface specification, section Weights), and the NPU recovers as under
+Resets.
 
 Hold chain
 ==========
@@ -491,7 +493,8 @@ and every reset of one engine by the steps under Resets, whose row reset
 marks every bank FREE, and reads REVISION to tell the parts apart. Parts
 with ID 0x44434E05 count such a beat as a use of the bank (specification,
 Weight banks), so a late set costs only the pixel-taps that start before it
-completes.
+completes, unless the bank's count is lost (interface specification, section
+Weights).
 
 Release 2.1
 ===========

@@ -436,12 +436,16 @@ beats into an 8-entry queue and writes a set only into a bank that is free.
   queue is full.
 * A bank becomes free when a beat that names the other bank enters the
   engine after this bank has been used. A run whose beats reach the bank
-  before its set is complete has used that set too: the set is read by the
-  rest of the run once it completes, or freed at once if the run has ended.
-  Every run of pixel-taps on one bank therefore needs its own set, the sets
-  are offered in the order of the runs they serve, and consecutive sets
-  alternate banks. A set offered out of that order can block the queue for
-  good.
+  before its set is complete has used that set too, and the bank owes the
+  set to that run. Sets go to the runs that they are owed to, oldest first:
+  a set is read by the rest of its run once it completes, or spent at once,
+  leaving the bank free, if its run has ended. A bank that a third run
+  reaches while it still owes sets to two earlier runs loses its count. It
+  then stays free until the next core reset, and every beat naming it sets
+  ``WEIGHT_INCOMPLETE``. Every run of pixel-taps on one bank therefore
+  needs its own set, the sets are offered in the order of the runs they
+  serve, and consecutive sets alternate banks. A set offered out of that
+  order can block the queue for good.
 * If ``weight_last`` comes on any beat other than beat
   ``16 * WEIGHT_BEATS - 1`` of the set, or that beat comes without it,
   ``WEIGHT_LENGTH`` is set once for the set. The set is taken as complete
@@ -464,9 +468,9 @@ on each follower's weight port:
 If a follower's set is not complete when a beat naming its bank enters the
 follower, ``WEIGHT_INCOMPLETE`` is set and the pixel-taps that start before
 the set completes read stale weights in the tiles whose rows were not yet
-written. Later runs read their own sets. The bits of STATUS do not tell
-which pixel-taps were affected, so the NPU recovers as after a reset
-(integration notes, Resets).
+written. Later runs read their own sets unless the bank's count is lost
+(above). The bits of STATUS do not tell which pixel-taps were affected, so
+the NPU recovers as after a reset (integration notes, Resets).
 
 Partial sums
 ------------
@@ -787,16 +791,17 @@ Where requests meet
      - The first beat of the set pops at that same edge.
    * - Beat naming a bank enters a follower at the edge at which the last
        beat of that bank's set pops
-     - ``WEIGHT_INCOMPLETE`` is set and the bank becomes IN_USE, because the
-       run has used the set. The set must be complete one edge earlier,
-       because its last row would be stored after the beat reads it.
+     - ``WEIGHT_INCOMPLETE`` is set. If the bank owes no set to an earlier
+       run, it becomes IN_USE, because the run has used the set. Otherwise,
+       or if its count is lost, it stays FREE (Weights). The set must be
+       complete one edge earlier, because its last row would be stored after
+       the beat reads it.
    * - Head descriptor for a bank whose set is not complete
      - The head waits until the set is complete. No error.
    * - Follower beat for a bank whose set is not complete
      - ``WEIGHT_INCOMPLETE`` is set. The pixel-tap reads stale weights. The
-       run has used the set: once the set completes, the rest of the run
-       reads it, or, if a beat naming the other bank has entered since, the
-       bank is freed for the next set.
+       run has used its set, which the rest of the run reads once it
+       completes, unless the bank's count is lost (Weights).
    * - Hold rises while beats are in flight on the chain
      - The beats arrive and are computed. Their results are queued and sent.
    * - Partial-sum stall at the change from a full channel group to a short

@@ -722,8 +722,8 @@ last beat pops. With sets of the right length it cannot occur in the head,
 which waits for ``set_ready``. In a follower it means the set arrived late:
 every pixel-tap of the run whose first beat enters before the set has
 completed reads stale weights. The run has
-used the set all the same (Weight banks), so later runs read their own
-sets.
+used the set all the same, so later runs read their own sets unless the
+bank's count is lost (Weight banks).
 
 ``WEIGHT_LENGTH`` is set once per faulty set, in one of two ways:
 
